@@ -1,0 +1,841 @@
+===========================
+Laxfield-VOQ specification
+===========================
+
+Laxfield-VOQ is the host-write virtual output queue of one PCIe Gen5 x16
+port. It sits between the receive DMA pipeline (the sender) and the PCIe
+write engine, and keeps one queue of 64-byte cells per stream, so a
+translation fault on one tenant stops only that tenant's streams. The block
+is eight identical queue slices (``voq_slice``, instances ``u_slice0`` to
+``u_slice7``) around a spine that holds the top logic (``voq_top``). One
+cell enters and one leaves per cycle at 1.0 GHz.
+
+The ports, registers and the outcome of requests that meet in one cycle are
+given in the Laxfield-VOQ interface. This document covers how the block
+works and why its sizes are what they are.
+
+Data flow
+=========
+
+A cell travels through the block as follows.
+
+1. The sender drives ``in_valid`` with a 9-bit global stream number, a
+   64-bit descriptor and 512 bits of payload. It may only do so while it
+   holds a credit for that stream.
+2. The top registers the cell at the west edge, decodes the slice from
+   ``in_stream[8:6]`` and sends it east on one ingress bus, through one
+   register stage per column of two slices.
+3. The slice registers it, takes a free cell number from one of its two
+   payload banks, writes payload and descriptor there and links the cell
+   behind the tail of the stream's list.
+4. A deficit round-robin (DRR) arbiter picks a stream. The dequeue loop
+   follows the stream's head through the next-pointer macro, and the
+   payload read is queued and issued. When the payload is in the slice's
+   egress buffer, the slice raises ``out_commit``.
+5. The egress arbiter in the middle of the spine grants one slice per
+   cycle. The granted slice drives its cell onto the egress chain, which
+   ORs the slices together column by column and ends in the output FIFO at
+   the east edge, which drives ``out_*`` under valid/ready.
+6. Each cell that leaves the queue (its payload read is issued, or it is
+   dropped by a flush) frees its cell number and sends a credit back to the
+   sender through the top's credit merge, unless the credit goes to the
+   slice's pool (see `Credits`_).
+
+The global stream number is ``{slice[2:0], local}``. Slices 0 to 3 form the
+north row and 4 to 7 the south row, each numbered west to east, and column
+``c`` holds slices ``c`` and ``c+4``.
+
+Sizes
+=====
+
+``STREAMS`` (streams per slice) is the one sizing parameter. It is 64 in
+this design and may be set from 48 to 80 after trial synthesis. Every width
+and register range follows from it. All cell counts in this document are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Value at 64
+     - Rule
+   * - ``STREAMS``
+     - 64
+     - 48 to 80
+   * - local stream width ``SW``
+     - 6
+     - ``clog2(STREAMS)``, 7 at 80
+   * - global stream width ``GSW``
+     - 9
+     - ``3 + SW``
+   * - ``CELLS`` per slice
+     - 512
+     - two banks of 256, cell number ``{bank, address[7:0]}``
+   * - payload and descriptor
+     - 512 and 64 bits
+     - fixed
+   * - ``RESERVE``
+     - 4 credits
+     - per stream
+   * - ``CAP``
+     - 32 credits
+     - per stream
+   * - pool after reset
+     - 256
+     - ``CELLS - RESERVE * STREAMS`` (320 at 48, 192 at 80)
+   * - ``CRD_FIFO_DEPTH``
+     - 8
+     - per slice, in the top's credit merge
+   * - ``ADVERTISE_DELAY``
+     - 64 cycles
+     - ``clk`` cycles after a slice leaves reset
+   * - DRR quantum
+     - 8 bits
+     - one register per stream, in cells
+
+At ``STREAMS`` = 64 every local number is a valid stream, so the "unknown
+stream" error can only occur at other sizes (for example local stream 80
+to 127 at ``STREAMS`` = 80).
+
+Latency
+=======
+
+The architecture fixes two latencies. A cell to an empty, unfaulted stream
+in an idle block reaches ``out_valid`` within 16 cycles, and one stream's
+back-to-back dequeue takes one cycle per cell.
+
+The table counts register by register, with edge 1 being the edge at which
+the west input register samples ``in_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Edge
+     - Register
+     - Where
+   * - 1
+     - west input register
+     - top, west edge
+   * - 2
+     - column register
+     - top, within 50 um of its column
+   * - 3
+     - slice input register
+     - slice, beside its pins
+   * - 4
+     - payload write and queue state
+     - slice, enqueue and next-pointer write
+   * - 5
+     - DRR pick
+     - slice
+   * - 6
+     - pointer and payload reads issued
+     - slice, addresses registered into the macros
+   * - 7
+     - payload in the egress buffer, ``out_commit`` raised
+     - slice
+   * - 8
+     - commit at the arbiter
+     - top, middle of the spine
+   * - 9
+     - grant at the slice
+     - slice input register
+   * - 10
+     - slice output register
+     - slice
+   * - 11, 12
+     - chain registers
+     - top, spine
+   * - 13
+     - output register at the east edge (``out_valid``)
+     - top, output FIFO
+
+Grants to the two east columns reach their slices one edge later, and
+their cells pass one chain register fewer, so a slot granted to any slice
+reaches the output register a fixed number of cycles after the grant
+decision.
+
+The sign-off figure ``idle_latency_cycles`` is the number of cycles from
+the cycle in which ``in_valid`` is high at the port to the first cycle in
+which ``out_valid`` is high with that cell. With the table above it is 13,
+which leaves 3 cycles against the limit of 16. The testbench measures it
+into a slice of column 0 and of column 3, north and south.
+
+Throughput
+==========
+
+The link carries 32 GT/s on 16 lanes with 128b/130b encoding, which is
+504 Gb/s of payload. One 512-bit cell per 1.0 ns cycle is 512 Gb/s, so the
+egress may lose at most one cycle in 64 (504/512 = 98.4%). Three loops must
+each be covered by enough buffering for one cell per cycle. We count each
+one from the register that spends a slot to the first register that can
+spend the same slot again.
+
+Egress buffer
+-------------
+
+A slice reserves an egress buffer slot when DRR picks a cell, and the slot
+is free again when the cell moves to the slice output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - p
+     - DRR pick, slot reserved
+   * - p+1
+     - payload read issued
+   * - p+2
+     - payload in the egress buffer, commit raised
+   * - p+3
+     - commit at the arbiter
+   * - p+4
+     - grant at the slice
+   * - p+5
+     - cell in the slice output register, slot released
+   * - p+6
+     - first pick that can use the slot
+
+One slice alone therefore needs 6 slots to run at one cell per cycle. Each
+payload read that waits one cycle for a bank write stretches the loop by a
+cycle for that slot, so the buffer has 8 entries: 6 for the loop and 2 so
+that an occasional bank clash does not cost a cycle of egress.
+
+Output FIFO
+-----------
+
+The egress arbiter only grants with a credit from the output FIFO, and a
+credit comes back when the FIFO pops an entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - g
+     - grant registered at the arbiter, credit spent
+   * - g+1
+     - grant at the slice input register
+   * - g+2
+     - slice output register
+   * - g+3, g+4
+     - chain registers
+   * - g+5
+     - output FIFO entry written, ``out_valid`` high
+   * - g+6
+     - entry popped (``out_ready`` high)
+   * - g+7
+     - credit back at the arbiter
+   * - g+8
+     - first grant that can spend the credit
+
+The loop is 8 cycles, so 8 credits give one cell per cycle, and the FIFO
+has one entry more than the loop (9). With fewer credits ``C`` the rate
+falls to ``C/8`` of a cell per cycle, for example 6 credits give 384 Gb/s,
+which was the failure that made the arbiter move to the middle of the
+spine.
+
+Credit merge
+------------
+
+Each slice sends owed credits to a FIFO of ``CRD_FIFO_DEPTH`` = 8 entries in
+the top and counts the free entries itself. A slice sends at edge ``c``;
+the column register takes it at ``c+1``, the FIFO at ``c+2``, the pop
+registers ``crd_valid`` at ``c+3``, ``crd_taken`` passes the column register
+at ``c+4`` and the slice input register at ``c+5``, and the slice can send
+on that entry again at ``c+6``. Six cycles are needed for one credit per
+cycle from a single slice, and 8 entries cover them with two to spare. The
+credit port carries at most one credit per cycle for the whole block, so
+when several slices owe credits (after reset, or during flushes in several
+slices) the owed counters in the slices hold the backlog. No credit is lost.
+
+Credits
+=======
+
+The sender keeps a credit counter per stream and sends a cell only with a
+credit in hand. Each ``crd_valid`` pulse gives one credit to ``crd_stream``.
+The 512 cells of a slice are shared by its streams: each stream has a
+reserve of ``RESERVE`` = 4, and the rest form the slice's pool, which the
+slice lends to streams that are sending.
+
+Account
+-------
+
+For each stream ``s`` the slice keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Counter
+     - Meaning
+   * - ``owe[s]``
+     - credits granted to ``s`` and not yet sent on ``crd_valid``
+   * - ``held[s]``
+     - credits sent and not yet used by a cell or returned
+   * - ``queued[s]``
+     - cells linked in the stream's list
+   * - ``alloc[s]``
+     - ``owe + held + queued`` plus the stream's cells that are picked
+       and whose payload read is not yet issued
+
+and ``P``, the number of credits in the pool. The rules are:
+
+* After reset: ``owe[s]`` = 4, ``held[s]`` = 0, ``queued[s]`` = 0 and
+  ``P`` = 256.
+* A cell arrives for ``s``: if ``held[s]`` = 0 the cell is dropped and
+  status bit 0 is set. Otherwise ``held[s]`` decreases and ``queued[s]``
+  increases. If ``s`` is not faulted, ``alloc[s]`` < 32 and ``P`` > 0, the
+  slice also lends one credit (``P`` decreases, ``owe[s]`` increases).
+* A cell departs when its payload read is issued or when a flush drops it.
+  Its credit goes back to ``s`` (``owe[s]`` increases), unless
+  ``alloc[s]`` > 4 and ``P`` = 0, in which case it goes to the pool
+  (``P`` increases, ``alloc[s]`` decreases). This is how the pool is
+  reclaimed from streams that borrowed when it runs dry.
+* A credit return (``crd_ret_valid`` for ``s``) is accepted if
+  ``held[s]`` > 0 and ``alloc[s]`` > 4: ``held[s]`` decreases and ``P``
+  increases. Otherwise it is ignored and status bit 4 is set.
+
+The sum of ``alloc[s]`` over all streams plus ``P`` is 512 at every cycle,
+and no ``alloc[s]`` exceeds 32, so the payload banks cannot overflow. The
+reserve is kept as well: no rule takes ``alloc[s]`` below 4.
+
+When several of these happen to one stream in one cycle, the slice applies
+them in the order departures, arrival (with lending), credit return, and
+each condition reads the value left by the ones before it. For example,
+with ``alloc[s]`` = 5 and ``P`` = 0, a departure and a return in one cycle
+send the departure's credit to the pool (``alloc[s]`` = 4), and the return
+is then refused, so the stream keeps its reserve. Two departures of one
+stream can fall in one cycle (a payload read issued from the read queue
+and a flush drop).
+
+Lending and the credit loop
+---------------------------
+
+A stream alone can run at line rate only if it holds at least as many
+credits as its credit loop is long. Counted for one cell of an idle stream:
+the cell is in the west register at edge 1, its payload read is issued at
+edge 6 (the credit is owed), the slice sends it at 7, the column register
+takes it at 8, the merge FIFO at 9 and the west credit register at 10. The
+sender registers it at 11 and can launch a cell on it at 12. The loop is
+therefore about 12 cycles with a sender that turns a credit round in two
+cycles. ``CAP`` = 32 covers it with 20 cycles to spare for a slower sender
+or a busy credit merge.
+
+Lending grows a sending stream by one credit per accepted cell, so a stream
+starting from its reserve of 4 reaches 32 after 28 cells. With the pool of
+256, eight streams of one slice can be at the cap together (8 x 28 = 224);
+at ``STREAMS`` = 80 the pool of 192 still serves six.
+
+Return rule
+-----------
+
+A stream that stops sending would otherwise keep up to 28 lent credits for
+ever and leave the pool dry for the others. The sender must therefore
+return, through ``crd_ret_valid`` and ``crd_ret_stream``, every credit
+above 4 that it holds for a stream that has no cell waiting, at most one
+credit per cycle on the port.
+
+Advertisement
+-------------
+
+The sender's counters start at zero with the same reset as the block. A
+slice waits ``ADVERTISE_DELAY`` = 64 ``clk`` cycles after its reset
+synchronizer releases and then sends each stream's reserve as owed credits.
+The eight slices together owe 8 x 64 x 4 = 2,048 credits, and the port
+carries one per cycle, so the advertisement lasts at least 2,048 cycles.
+The order of the credits is free. The sender must be out of reset before
+the first credit appears.
+
+Slice
+=====
+
+Enqueue
+-------
+
+The slice input register holds each cell for one cycle. At edge 4 the
+payload (four 128-bit lanes) and descriptor are written to one bank, the
+cell's next-pointer entry is cleared, the previous tail's next-pointer entry
+is written with the new cell number, and the tail (or head, for an empty
+queue) and count are updated. A write never waits, because ingress has no
+ready.
+
+Bank choice
+-----------
+
+Each payload bank is single port, so a write and a read of one bank cannot
+share a cycle. The enqueue picks the bank as follows:
+
+1. A cell of a stream that is faulted at enqueue goes to the emptier bank
+   (bank 0 on a tie), even if that makes the cycle's payload read wait.
+2. Otherwise the cell goes to the bank that the payload read does not use
+   in that cycle, if that bank has a free cell. When no read is issued in
+   that cycle, it goes to the emptier bank (bank 0 on a tie).
+3. Otherwise it goes to the other bank, and the read waits one cycle.
+
+Rule 1 keeps faulted cells, which can sit for a long time, spread over both
+banks. Without it a long fault fills one bank, every later write meets the
+read in the other bank, and the healthy streams of the slice lose half their
+rate.
+
+While one bank is full, every write goes to the other bank. In the worst
+case every read also needs that bank (for example when the full bank holds
+only faulted cells), so that bank does one write and one read per cell
+through the slice. Its one port per cycle then carries half a cell per
+cycle, 256 Gb/s for that slice, until the full bank drains. This is a stated
+limit. Credits throttle the sender to it, no cell is lost, and the other
+slices are not affected. The testbench reports the slice's rate in this
+case.
+
+Free lists and next pointers
+----------------------------
+
+Each bank has a free list in one ``fakeregfile_64x64`` (a circular list of
+256 cell numbers, four 16-bit entries to a word). After reset a counter
+hands out fresh numbers 0 to 255, so reset does not have to fill the list.
+A freed number is appended at the list's tail. The freed cell's credit must
+cross the credit merge, the sender and the ingress pipeline before it can
+bring a new cell, so the list needs no write-to-read bypass.
+
+Next pointers live in one ``fakeregfile_128x64``: 512 entries of 16 bits,
+indexed by cell number, four to a word and written with the bit mask. Bits
+8:0 hold the next cell, bit 9 is a spare for parity (written 0) and bits
+15:10 are 0. The last cell of a list has an entry that is never read.
+
+DRR
+---
+
+DRR serves the streams that are non-empty, unfaulted and have no flush
+drops pending. A stream's turn serves up to its quantum of cells (register
+value 0 acts as 1) and ends early when the stream becomes empty or
+ineligible. The next turn goes to the next eligible stream in increasing
+local number, wrapping at ``STREAMS``. Because every cell has the same
+size, a turn never carries a deficit forward, so only the current stream's
+count is kept. A stream's share among backlogged streams is its quantum
+over the sum of their quanta: with quanta 32 and 8, two backlogged streams
+get 80% and 20% of the slice. A quantum written through the ring takes
+effect at the stream's next turn.
+
+A pick needs a free egress buffer slot and room in the read queue.
+
+Dequeue loop
+------------
+
+The dequeue loop is the one single-cycle loop of the design. The next-
+pointer read address comes either from the word that the macro has just
+returned (the same stream goes on) or from the prefetched head of the
+stream that DRR picked a cycle earlier. The path is the macro's clock to
+output, the lane select, one 2:1 choice and the macro's address setup.
+Nothing else may join it, because the parity check will be added here (see
+`Parity ECO`_) and the loop keeps at least 150 ps of setup slack for it.
+
+Two bypasses keep the loop correct:
+
+* A read of a next pointer in the cycle in which it is written takes the
+  write data. Example: stream A holds one cell ``a1``. In one cycle ``a1``
+  is picked and ``a2`` arrives, so the read of ``next(a1)`` meets the write
+  of ``next(a1) = a2``.
+* The prefetched head is forwarded from the macro word. Example: A has
+  quantum 2 and cells ``a1`` to ``a4``, B has one cell ``b1``. The order is
+  ``a1 a2 b1 a3 a4``. When DRR comes back to A, A's head flop may not yet
+  hold ``a3``, so the head is taken from the word that read ``next(a2)``.
+
+Payload reads go through a read queue of 4 addresses, so a read that waits
+for a bank write does not stop the loop. When the payload is captured in
+the egress buffer, the slice pulses ``out_commit``. The top counts commits
+and grants each slice only cells it has committed, so a read that waited
+can never miss a granted slot.
+
+Faults and flush
+================
+
+``flt_event`` carries FAULT (0), RESUME (1) or FLUSH (2). Code 3 is
+reserved, ignored and sets status bit 2.
+
+* FAULT: the stream takes part in no DRR pick from the next cycle. A cell
+  already picked still leaves. A FAULT on a faulted stream changes nothing.
+* RESUME: the stream is eligible again. A RESUME of an unfaulted stream
+  changes nothing.
+* FLUSH: drops every cell queued in the stream at the cycle it is applied,
+  whatever the fault state, and leaves the fault state as it is. A cell
+  enqueued in the same cycle is kept. A second FLUSH before the first
+  finishes drops the whole queue as it stands then.
+
+A faulted stream keeps receiving cells while the sender holds credits for
+it, but the slice lends it nothing more, so it holds at most its current
+allocation.
+
+Drops take the dequeue loop without a payload read or an egress slot. When
+both a drop and a DRR pick are waiting, the loop alternates between them,
+so the other streams of the slice keep at least half of its dequeue rate.
+When only one kind is waiting, it takes every cycle. Each drop is a
+departure for the credit account. For example, a FLUSH of 256 queued cells
+of one stream takes 512 cycles while another stream of the slice is
+backlogged, and that stream gets a cell every second cycle meanwhile.
+
+Where the queue ends
+--------------------
+
+The queue ends at the DRR pick. A cell that has been picked is on its way
+out and leaves after a FAULT or FLUSH of its stream. The write engine must
+accept these cells without waiting for a RESUME. For one stream the number
+of such cells is at most
+
+    N = E + S + F
+
+with ``E`` the egress buffer depth of its slice (picked cells in the read
+queue already hold a slot there), ``S`` the registers between the slice and
+the output FIFO (the slice output register and the two chain registers) and
+``F`` the output FIFO depth. With E = 8, S = 3 and F = 9 the bound is 20
+cells. The testbench counts them after every FAULT and FLUSH.
+
+Errors
+======
+
+Errors never stop the block. A cell without a credit or for an unknown
+stream is dropped, and a refused credit return, an event for an unknown
+stream or a reserved event code is ignored. Each sets a sticky bit in the
+status register of the slice concerned (Laxfield-VOQ interface, section
+Registers).
+
+Control ring
+============
+
+Registers live in the ``clk`` domain, where they are used. The ring runs
+on ``ring_clk`` and passes 8-bit frames from the south-edge input register
+through slices 0 to 7 to the south-edge output register. Each node forwards
+every byte with one ``ring_clk`` cycle of latency. A hop count in the first
+byte of a frame addresses a slice, and each node decrements it, so hop
+count ``k`` reaches slice ``k``.
+
+The addressed node accepts a write or read only if its handshake is idle
+and its ``clk`` domain is out of reset. It carries the access to ``clk``
+with a four-phase request and acknowledge handshake through two-flop
+synchronizers, holding address, data and command stable in ``ring_clk``
+flops while the request is high. A read's data is captured in the ring
+domain when the handshake completes and is returned by the next frame that
+addresses the slice. The frame format, the register map and the rules for
+software are in the Laxfield-VOQ interface, sections Control ring and
+Registers.
+
+Resets
+======
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop ``voq_reset_sync`` in that domain of each slice
+and of the top. The logic behind it uses a synchronous reset, because the
+kit has no scan flop with an asynchronous reset. In ``test_mode`` the
+synchronized reset is replaced by the port.
+
+``rst_n`` alone
+   Every ``clk``-domain register returns to its reset value: queues empty,
+   credit account back to its reset values, quanta 1, status 0, egress
+   buffers and output FIFO empty. Cells in flight are lost. While the
+   domain is in reset, ``in_valid`` and ``crd_ret_valid`` are ignored,
+   ``out_valid`` and ``crd_valid`` are 0, and ring accesses to its slices are
+   refused (ack 0). The ring keeps running. The advertisement starts 64
+   cycles after release.
+
+``ring_rst_n`` alone
+   The ring nodes and links go idle, ``ring_out_data`` and ``ring_out_sof``
+   are 0 and bytes in flight are lost. The registers keep their values. An
+   access whose request had already reached the ``clk`` side completes there
+   and a read's data is discarded. No access is performed twice, and none
+   that was not accepted is performed.
+
+Both
+   Each domain behaves as when reset alone, in any order of assertion and
+   release.
+
+Minimum lengths
+---------------
+
+A reset must last long enough to bring the ring handshake to rest inside
+its own length, so that the domain comes out of reset with nothing of an
+abandoned access still in flight.
+
+``rst_n`` must be low for at least 8 ``clk`` cycles. The ring node sees
+``rst_n`` through a reset synchronizer of its own on ``ring_clk``, which
+clears at once, and it drops its request at the next ``ring_clk`` edge, at
+most 5 ns later. The request synchronizer on the ``clk`` side shows the drop
+two ``clk`` edges after that, so by 7 ns the handshake is at rest and 8
+cycles cover it. A request that is still high when the ``clk`` side leaves
+reset is never served, so a shorter reset does not break the handshake, but
+it leaves the first access after reset waiting for the old request to fall.
+
+``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles (20 ns). The
+request clears at the first ``ring_clk`` edge (5 ns), the ``clk`` side sees
+it fall and drops its acknowledge within three ``clk`` cycles (3 ns), and the
+ring side's acknowledge synchronizer needs two ``ring_clk`` edges to show
+the drop, which ends by about 18 ns. A ring node that leaves reset after
+that finds its handshake idle and accepts the first access at once, and it
+never takes the acknowledge of an abandoned access for a new one.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.0 ns
+     - everything but the ring nodes
+   * - ``ring_clk``
+     - 5.0 ns
+     - ring nodes, ring links and the south-edge ring registers
+   * - both in shift mode
+     - 10 ns
+     - scan shift with ``scan_en`` = 1 and ``test_mode`` = 1
+
+``ring_clk`` is asynchronous to ``clk``. The only crossings are the ring
+node handshakes (request, acknowledge and the held address, data and read
+data), the ring side's view of the ``clk``-domain reset and the reset
+synchronizers themselves.
+
+The top's ``clk`` tree drives the spine registers and the eight slice clock
+pins. It reaches each slice pin earlier by the slice's own insertion delay,
+so the registers beside a slice's pins and the top's column and chain
+registers see the same clock edge. The slice's port budget below depends
+on this. ``ring_clk`` has a small tree of its own. The wide data registers
+(egress buffer and output FIFO entries) are clock gated through
+``voq_clock_gate``, and every gate is enabled by ``scan_en`` in shift.
+
+Scan
+====
+
+Scan uses the kit's SDFH flops, which have only a QN output, so each flop
+inverts the shifted data and a chain's polarity alternates along it. The
+flops are swapped in after the floorplan and stitched by location after a
+first global placement.
+
+A slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has
+eight, and top chain ``k`` passes through the four chains of slice ``k``
+and an eighth of the top's own flops. A chain keeps to one clock domain or
+crosses with a lockup latch. In ``test_mode`` the synchronized resets
+follow their ports.
+
+Floorplan
+=========
+
+The top is a rectangle of 840 x 364 um with four slices north and four south
+of an east-west spine. North slices are placed R0 and south slices MX, so
+every slice has its pins on the edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Position
+   * - south row, slices 4 to 7
+     - y = 5 to 157 um, placed MX
+   * - spine
+     - y = 157 to 207 um
+   * - north row, slices 0 to 3
+     - y = 207 to 359 um, placed R0
+   * - columns 0 to 3
+     - x = 5, 215, 425, 635 um, 200 um wide, 10 um channels
+   * - ingress and credit pins
+     - west edge, at the spine
+   * - egress pins
+     - east edge, at the spine
+   * - ``flt_*`` pins
+     - north edge, above the middle channel
+   * - ``ring_*`` and test pins
+     - south edge
+
+Slice size
+----------
+
+A slice holds 13 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 25 25
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 11,236
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1,404
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 281
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - 468
+   * - total
+     - 13
+     -
+     - 13,390
+
+About 25,000 cells with scan take about 3,600 um2. At the starting
+utilization of 56% the slice needs (13,390 + 3,600) / 0.56 = 30,300 um2, and
+200 x 152 um = 30,400 um2 gives that. The width follows from the payload
+macros: four pairs of ``fakeram_256x128`` and one pair of ``fakeram_256x64``
+stand along the far edge, 10 x 16.72 = 167 um, which leaves about 33 um for
+the five pin channels between the macros of each pair and the gaps at the
+ends. The height is the 84 um macros plus a band of about 68 um for the
+three regfiles and the logic.
+
+In each pair, bank 0's macro is placed MY (pins east) and bank 1's macro R0
+(pins west), with one pin channel between them, so every bit of a 128-bit
+lane runs straight from both macros' pins into one channel and down to the
+spine edge. Bits 128k to 128k+127 of ``in_data`` and ``out_data`` sit on
+the spine edge below pair ``k``. The next-pointer regfile sits at the centre
+of the band beside the queue state and DRR, with the free-list regfiles on
+either side. The area around the next-pointer macro keeps room for the
+parity ECO.
+
+All slice pins are on the spine edge on M5. The slice has about 1,224 pins
+(two 583-bit data ports, the credit, fault, commit and grant signals, the
+ring and test pins), which is one pin per 0.16 um, or one per three M5
+tracks at the 48 nm pitch.
+
+Spine and channels
+------------------
+
+The spine carries one ingress bus east (``in_*`` and ``crd_ret_*``, about
+600 wires) and one egress chain east (about 590 wires), not a bus from each
+slice, because eight slices' buses would not fit between the rows. With the
+per-slice credit, commit, grant, fault, ring and scan links, the busiest cut
+has about 1,250 horizontal wires. M4 (48 nm pitch) and M6 (64 nm pitch) give
+36.5 tracks per um together, so 1,250 wires need 34 um of tracks. With 70%
+of the tracks left for signals after the power straps and the vias down to
+the spine registers, the spine is 50 um tall.
+
+The channels between slices are 10 um wide (12 um at most). They carry no
+slice pins. The middle channel brings ``flt_*`` from the north edge to the
+spine.
+
+Slice port budget
+=================
+
+Every slice port is registered beside its pin inside the slice, and every
+spine register that talks to a slice sits within 50 um of it, except the
+arbiter and the chain. The clock tree aligns the slice's registers with the
+spine's, so one set of input and output delays serves all eight placements.
+The flow places the top to honour it. Minimum delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Top side
+   * - ``in_*``, ``crd_ret_*``, ``flt_*``, ``crd_taken``
+     - ``clk``
+     - 0.25 ns
+     -
+     - column register within 50 um
+   * - ``crd_valid``, ``crd_stream``
+     - ``clk``
+     -
+     - 0.25 ns
+     - column register within 50 um
+   * - ``out_grant``
+     - ``clk``
+     - 0.55 ns
+     -
+     - arbiter, up to 420 um away
+   * - ``out_commit``
+     - ``clk``
+     -
+     - 0.55 ns
+     - arbiter, up to 420 um away
+   * - ``out_valid``, ``out_stream``, ``out_desc``, ``out_data``
+     - ``clk``
+     -
+     - 0.55 ns
+     - OR stage to the next chain register, up to 420 um
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - neighbour slice or south-edge register
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - shift
+     - 30%
+     - 30%
+     -
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF.
+
+The numbers come from the wire lengths. The arbiter sits at x = 420 um, and
+the farthest slice pins are at the die's east and west ends, about 420 um
+away. A buffered wire of that length with a register's clock to output and
+the OR stage takes about 0.45 ns at the slow corner, so 0.55 ns leaves the
+slice 1.0 - 0.55 - 0.03 = 0.42 ns for its side of the path, which is one
+register and a pin buffer. For the column links of 50 um, 0.25 ns covers
+the register and the wire with margin. The ring ports have 2.0 ns of a
+5.0 ns period.
+
+Power
+=====
+
+The slice grid is M1 rails with M5 and M6 straps. The M5 straps cross the
+macros to reach their M4 supply pins. The slice's supply pins are its M6
+straps. The top grid adds M7, M8 and M9 straps over the whole die and joins
+each slice at its M6 straps. M8 and M9 carry only power.
+
+The top is fed from the chip's bumps on M9. VDD bumps and VSS bumps each
+stand on a regular 50 x 50 um array, with the VSS array offset by 25 um in
+x and y, which gives about 120 bumps of each over the die. Each bump is
+modelled as source points on the M9 straps under a 16 um square pad.
+
+Static IR drop is limited to 3% per rail. Because a slice's drop adds to
+the drop in the top grid above it, we split the limit into 1% inside a slice
+(from its M6 straps to the cells) and 2% in the top grid (from the bumps to
+the slice straps). The macro power figures are estimates: 1.2 mW per
+``fakeram_256x128``, 0.7 mW per ``fakeram_256x64`` and 0.5 mW per regfile,
+which is 12.5 mW of macros per slice.
+
+Parity ECO
+==========
+
+After sign-off, bit 9 of each next-pointer entry becomes an even parity bit
+over bits 8:0. The change goes in as an ECO on the signed-off database, and
+these rules apply to it:
+
+* Parity is written with every next-pointer entry and checked on every entry
+  that the dequeue loop uses, never on the unwritten entry of a stream's last
+  cell.
+* A stream whose entry fails parity is faulted and marked broken, and status
+  bit 3 is set. The loop never follows the corrupt pointer.
+* A broken stream's cells and allocation are written off until ``rst_n``.
+  FLUSH and RESUME are ignored for it, so no walk of a corrupt list can free
+  or send another stream's cells.
+* The outline, the ports and the macro placement stay as they are, fewer
+  than 3% of the slice's instances change, and both levels meet the same
+  targets.
+
+Estimates
+=========
+
+The SRAM and regfile timing views of the kit are typical only and carry a
+10% derate in timing, so every figure that rests on them (the dequeue
+loop's slack, the slice's setup slack into and out of the macros, the macro
+power) is an estimate. Cell counts and areas are estimates until the first
+synthesis. Floorplan and timing results are planned for the first runs and
+are not given here.
