@@ -13,3 +13,8 @@ BUILD := build
 .PHONY: help
 help:
 	@echo "targets: test, bench, model, slice-place, top-place, signoff, views"
+
+# Landing checks, as CI runs them
+.PHONY: test
+test:
+	scripts/ci.sh

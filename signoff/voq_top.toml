@@ -1,0 +1,49 @@
+include = ["signoff/voq_top.limits.toml", "flow/top/voq_top_bumps.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/top/synth/voq_top.v"
+def = "build/top/final/voq_top.def"
+gds = "build/top/final/voq_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voq_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# The hardened slice; its views come from the slice's own flow
+[[macro]]
+name = "voq_slice"
+lef = "build/slice/abstract/voq_slice.lef"
+lib = { slow = "build/slice/abstract/voq_slice_SS.lib", typical = "build/slice/abstract/voq_slice_TT.lib", fast = "build/slice/abstract/voq_slice_FF.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
