@@ -24,6 +24,7 @@
     "rtl/voq_sram_sp.sv",
     "rtl/voq_sync.sv",
     "rtl/voq_top.sv",
+    "rtl/voq_top_column_or.sv",
     "rtl/voq_top_credit_merge.sv",
     "rtl/voq_top_egress_arbiter.sv",
     "rtl/voq_top_egress_chain.sv",
@@ -82,7 +83,8 @@
       "+test=resets",
       "+test=ring",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/voq_ref_pkg.sv",

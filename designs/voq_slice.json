@@ -53,6 +53,7 @@
     "top": "voq_tb",
     "files": [
       "rtl/voq_top.sv",
+      "rtl/voq_top_column_or.sv",
       "rtl/voq_top_credit_merge.sv",
       "rtl/voq_top_egress_arbiter.sv",
       "rtl/voq_top_egress_chain.sv",
@@ -83,7 +84,8 @@
       "+test=ring",
       "+test=random +seed=1"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/voq_ref_pkg.sv",

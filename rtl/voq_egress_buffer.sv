@@ -74,10 +74,10 @@ module voq_egress_buffer
       stored     <= stored + (INDEX_W + 1)'(landing) - (INDEX_W + 1)'(grant);
       out_commit <= landing;
       if (landing) begin
-        write_index <= write_index + 1'b1;
+        write_index <= (write_index == INDEX_W'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       if (grant) begin
-        read_index <= read_index + 1'b1;
+        read_index <= (read_index == INDEX_W'(DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
     end
   end
@@ -126,7 +126,8 @@ module voq_egress_buffer
     end
   end
 
-  assign output_entry = grant ? entry[read_index] : '0;
+  // a grant taken at the reset edge loads zeros, as out_valid stays low
+  assign output_entry = (grant && rst_n) ? entry[read_index] : '0;
 
   always_ff @(posedge output_clk) begin
     {out_stream, out_desc, out_data} <= output_entry;

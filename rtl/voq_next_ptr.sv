@@ -65,7 +65,8 @@ module voq_next_ptr
 
   // checks
   always_ff @(posedge clk) begin
-    bypass_matches : assert (!read || (bypass == (write && write_cell == read_cell)));
+    // Case equality so that the unknown state before reset does not trip it in four-state simulation
+    bypass_matches : assert ((read !== 1'b1) || (bypass === (write && write_cell == read_cell)));
   end
 
 endmodule

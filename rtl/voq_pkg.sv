@@ -5,7 +5,7 @@
 package voq_pkg;
 
   // streams per slice, the one sizing parameter (48 to 80)
-  localparam int STREAMS = 64;
+  localparam int STREAMS = 48;
 
   localparam int SW     = $clog2(STREAMS);
   localparam int SLICES = 8;

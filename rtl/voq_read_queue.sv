@@ -111,10 +111,10 @@ module voq_read_queue
       count       <= '0;
     end else begin
       if (push) begin
-        write_index <= write_index + 1'b1;
+        write_index <= (write_index == INDEX_W'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       if (pop) begin
-        read_index <= read_index + 1'b1;
+        read_index <= (read_index == INDEX_W'(DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
       count <= count + (INDEX_W + 1)'(push) - (INDEX_W + 1)'(pop);
     end

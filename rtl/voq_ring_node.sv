@@ -89,7 +89,7 @@ module voq_ring_node (
   assign hop       = ring_in_data[3:0];
   assign addressed = byte0 && (hop == 4'd0);
   assign access    = (command == CMD_WRITE) || (command == CMD_READ);
-  assign idle      = !loading && !req && !ack_sync;
+  assign idle      = !req && !ack_sync;
   assign accept    = addressed && access && idle && clk_alive;
 
   // read data return

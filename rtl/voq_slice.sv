@@ -173,6 +173,20 @@ module voq_slice
   logic                 return_refused;
   logic [QUANTUM_W-1:0] quantum [STREAMS];
 
+  // A FAULT or RESUME in the cycle of a cell of its stream is applied first, so the cell is
+  // neither lent a credit nor placed as if the old fault state held.
+  logic [STREAMS-1:0] faulted_now;
+
+  always_comb begin
+    faulted_now = faulted;
+    if (event_applied && (event_code == EVENT_FAULT)) begin
+      faulted_now[event_stream] = 1'b1;
+    end
+    if (event_applied && (event_code == EVENT_RESUME)) begin
+      faulted_now[event_stream] = 1'b0;
+    end
+  end
+
   // credit account
   voq_credit_account u_credit_account (
     .clk            (clk),
@@ -180,7 +194,7 @@ module voq_slice
     .arrive_valid   (cell_valid && cell_known),
     .arrive_stream  (cell_stream),
     .arrive_accept  (arrive_accept),
-    .faulted        (faulted),
+    .faulted        (faulted_now),
     .depart_valid   (depart_valid),
     .depart_stream  (depart_stream),
     .return_valid   (return_valid && return_known),
@@ -207,7 +221,7 @@ module voq_slice
     .cell_valid     (cell_valid && cell_known),
     .cell_stream    (cell_stream),
     .cell_accept    (arrive_accept),
-    .stream_faulted (faulted[cell_stream]),
+    .stream_faulted (faulted_now[cell_stream]),
     .stream_linked  (enq_linked),
     .stream_tail    (enq_tail),
     .free_avail     (free_avail),

@@ -47,35 +47,45 @@ module voq_top_egress_chain
   end
 
   // slice outputs with the slice number in the stream field
-  logic [SLICES-1:0][GSW-1:0] tagged_stream;
+  localparam int WORD = 1 + GSW + DESC_W + DATA_W;
+
+  logic [SLICES-1:0][WORD-1:0] slice_word;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      tagged_stream[s] = {3'(s) & {3{slice_out_valid[s]}}, slice_out_stream[s]};
+      slice_word[s] = {slice_out_valid[s], 3'(s) & {3{slice_out_valid[s]}}, slice_out_stream[s],
+                       slice_out_desc[s], slice_out_data[s]};
     end
   end
 
-  // west columns
-  logic              west_or_valid;
-  logic [GSW-1:0]    west_or_stream;
-  logic [DESC_W-1:0] west_or_desc;
-  logic [DATA_W-1:0] west_or_data;
+  // Column stages
+  // Each column ORs its own north and south slice into the chain as it passes. A north slice and its
+  // MX partner put bit b at the same x on the spine, so the stage is kept as a module of its own and
+  // placed at its column, and only one chain word runs along the spine between columns.
+  logic [COLUMNS-1:0][WORD-1:0] column_in;
+  logic [COLUMNS-1:0][WORD-1:0] column_out;
+  logic [WORD-1:0]              west_word;
 
-  always_comb begin
-    west_or_valid  = 1'b0;
-    west_or_stream = '0;
-    west_or_desc   = '0;
-    west_or_data   = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (!east(s)) begin
-        west_or_valid  = west_or_valid | slice_out_valid[s];
-        west_or_stream = west_or_stream | tagged_stream[s];
-        west_or_desc   = west_or_desc | slice_out_desc[s];
-        west_or_data   = west_or_data | slice_out_data[s];
-      end
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    if (c == 0) begin : g_first
+      assign column_in[c] = '0;
+    end else if (c == COLUMNS / 2) begin : g_after_west
+      assign column_in[c] = west_word;
+    end else begin : g_next
+      assign column_in[c] = column_out[c-1];
     end
+
+    voq_top_column_or #(
+      .WIDTH (WORD)
+    ) u_column_or (
+      .chain_in  (column_in[c]),
+      .north     (slice_word[c]),
+      .south     (slice_word[c+COLUMNS]),
+      .chain_out (column_out[c])
+    );
   end
 
+  // west chain register after column 1
   logic              west_valid;
   logic [GSW-1:0]    west_stream;
   logic [DESC_W-1:0] west_desc;
@@ -85,49 +95,27 @@ module voq_top_egress_chain
     if (!reset_n) begin
       west_valid <= 1'b0;
     end else begin
-      west_valid <= west_or_valid;
+      west_valid <= column_out[COLUMNS/2-1][WORD-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    west_stream <= west_or_stream;
-    west_desc   <= west_or_desc;
-    west_data   <= west_or_data;
+    {west_stream, west_desc, west_data} <= column_out[COLUMNS/2-1][WORD-2:0];
   end
 
-  // east columns
-  logic              east_or_valid;
-  logic [GSW-1:0]    east_or_stream;
-  logic [DESC_W-1:0] east_or_desc;
-  logic [DATA_W-1:0] east_or_data;
+  assign west_word = {west_valid, west_stream, west_desc, west_data};
 
-  always_comb begin
-    east_or_valid  = west_valid;
-    east_or_stream = west_stream;
-    east_or_desc   = west_desc;
-    east_or_data   = west_data;
-    for (int s = 0; s < SLICES; s++) begin
-      if (east(s)) begin
-        east_or_valid  = east_or_valid | slice_out_valid[s];
-        east_or_stream = east_or_stream | tagged_stream[s];
-        east_or_desc   = east_or_desc | slice_out_desc[s];
-        east_or_data   = east_or_data | slice_out_data[s];
-      end
-    end
-  end
-
+  // east chain register after column 3
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       chain_valid <= 1'b0;
     end else begin
-      chain_valid <= east_or_valid;
+      chain_valid <= column_out[COLUMNS-1][WORD-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    chain_stream <= east_or_stream;
-    chain_desc   <= east_or_desc;
-    chain_data   <= east_or_data;
+    {chain_stream, chain_desc, chain_data} <= column_out[COLUMNS-1][WORD-2:0];
   end
 
 endmodule

@@ -25,20 +25,20 @@ module voq_top_output_fifo
   output logic              credit_return
 );
 
-  localparam int ENTRIES = DEPTH - 1;
-  localparam int INDEX_W = $clog2(ENTRIES);
+  localparam int ENTRIES  = DEPTH - 1;
+  localparam int INDEX_W  = $clog2(ENTRIES);
   localparam int STORED_W = $clog2(ENTRIES + 1);
-  localparam int WORD_W  = GSW + DESC_W + DATA_W;
+  localparam int WORD_W   = GSW + DESC_W + DATA_W;
 
   // flow control
-  logic               pop;
-  logic               head_free;
+  logic                pop;
+  logic                head_free;
   logic [STORED_W-1:0] stored;
-  logic               from_store;
-  logic               fall_through;
-  logic               to_store;
-  logic [INDEX_W-1:0] write_index;
-  logic [INDEX_W-1:0] read_index;
+  logic                from_store;
+  logic                fall_through;
+  logic                to_store;
+  logic [INDEX_W-1:0]  write_index;
+  logic [INDEX_W-1:0]  read_index;
 
   assign pop          = out_valid && out_ready;
   assign head_free    = !out_valid || pop;
@@ -73,7 +73,8 @@ module voq_top_output_fifo
   assign cell_in = {in_stream, in_desc, in_data};
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic entry_clk;
+    logic              entry_clk;
+    logic [WORD_W-1:0] word;
 
     voq_clock_gate u_clock_gate (
       .clk         (clk),
@@ -81,8 +82,6 @@ module voq_top_output_fifo
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
-
-    logic [WORD_W-1:0] word;
 
     always_ff @(posedge entry_clk) begin
       word <= cell_in;

@@ -1,0 +1,19 @@
+// Behavioural model of the kit's AO22x1 gate, for simulation only
+
+module AO22x1_ASAP7_75t_R (
+  A1,
+  A2,
+  B1,
+  B2,
+  Y
+);
+
+  input  A1;
+  input  A2;
+  input  B1;
+  input  B2;
+  output Y;
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
