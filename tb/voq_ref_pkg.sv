@@ -15,14 +15,16 @@ package voq_ref_pkg;
   localparam int ADVERTISE_DELAY = 64;
   localparam int ADVERTISEMENT = SLICES * STREAMS * RESERVE;
 
-  // Port timing
+  // Port timing and the egress sizes behind the bound on cells that leave after an event
   localparam int IDLE_LATENCY_MAX = 16;
-  localparam int LEAVE_AFTER_EVENT_MAX = 20;
+  localparam int EGRESS_BUFFER_DEPTH = 8;
+  localparam int CHAIN_REGISTERS = 3;
+  localparam int OUTPUT_FIFO_DEPTH = 9;
+  localparam int LEAVE_AFTER_EVENT_MAX = EGRESS_BUFFER_DEPTH + CHAIN_REGISTERS + OUTPUT_FIFO_DEPTH;
   localparam int EVENT_REACH = 3;
   localparam int RESET_HOLD = 2;
   localparam int RING_LATENCY = 10;
   localparam int RING_RESET_HOLD = 2;
-  localparam int RING_SEEN_RESET = 2;
 
   // Events
   localparam logic [1:0] FAULT = 2'd0;
@@ -40,7 +42,6 @@ package voq_ref_pkg;
   localparam int NO_CREDIT_BIT = 0;
   localparam int UNKNOWN_BIT = 1;
   localparam int RESERVED_BIT = 2;
-  localparam int PARITY_BIT = 3;
   localparam int RETURN_BIT = 4;
 
   // Cells that the bench sends on purpose without a credit carry this bit in their sequence number
@@ -123,11 +124,9 @@ package voq_ref_pkg;
 
   typedef struct {
     bit lost;
-    bit cut;
     logic ack;
     logic rvalid;
     logic [7:0] data;
-    logic [7:0] hop;
   } result_t;
 
   typedef struct {
@@ -143,8 +142,8 @@ package voq_ref_pkg;
     int left;
   } watch_t;
 
-  // Scoreboard. Cycles are port cycles: cells, returns and events that share a cycle at the
-  // ports meet in one cycle at the slice, so no slice-side latency enters the rules below.
+  // Scoreboard. Cells, returns and events that share a cycle at the ports meet in one cycle at
+  // the slice, so every rule below counts port cycles.
   class voq_board;
     cell_t queue[CODES][$];
     int outstanding[CODES];
@@ -156,10 +155,8 @@ package voq_ref_pkg;
     watch_t watches[CODES][$];
     bit refused[longint];
     longint delivered[CODES];
-    longint dropped[CODES];
     longint delivered_total;
     longint dropped_total;
-    longint sent_total;
     int watch_worst;
     int errors;
     int error_limit = 20;
@@ -196,13 +193,6 @@ package voq_ref_pkg;
       return queue[code].size();
     endfunction
 
-    function int total_pending();
-      int total = 0;
-      for (int code = 0; code < CODES; code++)
-        total += queue[code].size();
-      return total;
-    endfunction
-
     // Ingress
     function void sent(int code, int unsigned seq, longint cycle, bit refuse);
       cell_t entry;
@@ -216,7 +206,6 @@ package voq_ref_pkg;
       entry.must_drop = 0;
       queue[code].push_back(entry);
       outstanding[code]++;
-      sent_total++;
     endfunction
 
     // Events
@@ -242,7 +231,7 @@ package voq_ref_pkg;
         end
         FLUSH: begin
           flushes[code].push_back(cycle);
-          foreach (queue[code][index]) begin
+          for (int index = 0; index < queue[code].size(); index++) begin
             if (queue[code][index].sent < cycle && queue[code][index].flush == 0) begin
               queue[code][index].flush = cycle;
               queue[code][index].must_drop = faulted[code] && queue[code][index].sent >= fault_cycle[code];
@@ -260,7 +249,7 @@ package voq_ref_pkg;
       end
     endfunction
 
-    // Egress; returns the cell's latency, or -1 when it matched nothing
+    // Egress, giving the cell's latency or -1 when it matched nothing
     function longint received(int code, logic [63:0] desc, logic [511:0] data, longint cycle);
       int unsigned seq;
       cell_t entry;
@@ -285,7 +274,6 @@ package voq_ref_pkg;
           error($sformatf("cycle %0d: stream 0x%0h cell %0d (sent in cycle %0d) lost or overtaken by cell %0d", cycle, code, head.seq, head.sent, seq));
           outstanding[code]--;
         end else begin
-          dropped[code]++;
           dropped_total++;
           if (head.flush > drop_floor[code])
             drop_floor[code] = head.flush;
@@ -314,7 +302,7 @@ package voq_ref_pkg;
       // Cells dequeued before a FAULT or FLUSH still leave, within the bound
       while (watches[code].size() > 0 && entry.sent >= watches[code][0].cycle)
         void'(watches[code].pop_front());
-      foreach (watches[code][index]) begin
+      for (int index = 0; index < watches[code].size(); index++) begin
         if (cycle >= watches[code][index].cycle + EVENT_REACH) begin
           watches[code][index].left++;
           if (watches[code][index].left > watch_worst)
@@ -326,12 +314,12 @@ package voq_ref_pkg;
       return latency;
     endfunction
 
-    // rst_n: everything in the block is lost
+    // Everything in the block is lost in rst_n
     function void reset_seen();
       clear();
     endfunction
 
-    // After a full drain: every cell is delivered or was dropped by a FLUSH
+    // After a full drain every cell has left or was dropped by a FLUSH
     function void finish();
       for (int code = 0; code < CODES; code++) begin
         while (queue[code].size() > 0) begin
@@ -339,10 +327,8 @@ package voq_ref_pkg;
           head = queue[code].pop_front();
           if (head.flush == 0)
             error($sformatf("stream 0x%0h cell %0d (sent in cycle %0d) never left", code, head.seq, head.sent));
-          else begin
-            dropped[code]++;
+          else
             dropped_total++;
-          end
         end
         outstanding[code] = 0;
       end

@@ -11,6 +11,9 @@ module voq_ring_driver
   input  logic       ring_out_sof
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   frame_t outgoing[$];
   frame_t flight[$];
   result_t results[int];
@@ -67,7 +70,7 @@ module voq_ring_driver
     return {command, flags, 4'(hop)};
   endfunction
 
-  // Queue a frame; a length below 4 cuts it short
+  // Queue a frame, cut short by a length below 4
   function automatic int post(int hop, logic [1:0] command, logic [7:0] address, logic [7:0] data,
                               int length = 4, logic [1:0] flags = 2'b00, logic [7:0] filler = 8'h00);
     frame_t frame;
@@ -100,7 +103,7 @@ module voq_ring_driver
     return outgoing.size() == 0 && flight.size() == 0 && current_byte >= current.length;
   endfunction
 
-  // Transmit on the falling edge; the block samples on the rising one
+  // Transmit on the falling edge for the block to sample on the rising one
   always @(negedge ring_clk) begin
     int slot;
     slot = int'(cycle % HISTORY);
@@ -146,19 +149,15 @@ module voq_ring_driver
     // A ring reset while the frame was inside the ring loses some of its bytes
     if (last_reset_cycle >= frame.start) begin
       result.lost = 1;
-      result.cut = 0;
       result.ack = 1'b0;
       result.rvalid = 1'b0;
       result.data = 8'h00;
-      result.hop = 8'h00;
       results[frame.id] = result;
       return;
     end
     result.lost = 0;
-    result.cut = seen_length < 4;
     result.ack = seen[0][5];
     result.rvalid = seen[0][4];
-    result.hop = 8'(seen[0][3:0]);
     result.data = seen[3];
     if (seen_length != frame.length)
       error($sformatf("ring cycle %0d: frame %0d left with %0d bytes, sent with %0d", seen_start, frame.id, seen_length, frame.length));
@@ -235,11 +234,9 @@ module voq_ring_driver
       frame_t frame;
       frame = flight.pop_front();
       result.lost = 1;
-      result.cut = 0;
       result.ack = 1'b0;
       result.rvalid = 1'b0;
       result.data = 8'h00;
-      result.hop = 8'h00;
       results[frame.id] = result;
       if (frame.start > last_reset_cycle + RING_RESET_HOLD)
         error($sformatf("ring cycle %0d: frame %0d sent in ring cycle %0d never came back", now, frame.id, frame.start));

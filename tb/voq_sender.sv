@@ -15,6 +15,9 @@ module voq_sender
   output logic [GSW-1:0] crd_ret_stream
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   int credits[CODES];
   int backlog[CODES];
   int unsigned next_seq[CODES];
@@ -24,12 +27,12 @@ module voq_sender
   longint launched_total;
   int errors;
 
-  // Streams with a backlog (-1 is endless), served round-robin
+  // Streams with a backlog (-1 for endless), served round-robin
   int active[$];
   int active_next;
 
-  // Exactly timed launches go ahead of the backlog; forced ones need no credit and
-  // work even in reset, and so do forced credit returns
+  // Exactly timed launches go ahead of the backlog. Forced launches and forced credit returns
+  // need no credit and go out even in reset.
   int direct[$];
   int forced[$];
   int forced_returns[$];

@@ -1,6 +1,8 @@
 // Self-checking top-level testbench of voq_top
 
 module voq_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
   import voq_ref_pkg::*;
 
   // Clocks and resets
@@ -222,7 +224,6 @@ module voq_tb;
   int run_code;
   int run_length;
   int run_longest[int];
-  int run_full[int];
   int served[int];
   int gap_code;
   longint gap_last;
@@ -263,8 +264,10 @@ module voq_tb;
       reset_edges++;
       ignoring = 1;
     end else begin
-      if (reset_edges > 0)
+      if (reset_edges > 0) begin
         release_cycle = now;
+        credit_floor = now + ADVERTISE_DELAY;
+      end
       reset_edges = 0;
       ignoring = now < release_cycle + RESET_HOLD;
     end
@@ -335,7 +338,8 @@ module voq_tb;
         status_expect[slice_of(code)][RESERVED_BIT] = 1'b1;
     end
 
-    // Ingress; the bench sends a cell without a credit or a return it does not hold only on purpose
+    // Ingress. The bench sends a cell without a credit, or returns a credit it does not hold, only
+    // on purpose, and expects the status bit for it.
     if (in_valid === 1'b1) begin
       code = int'(in_stream);
       seq = in_desc[47:16];
@@ -357,7 +361,7 @@ module voq_tb;
       if (!known(code))
         error($sformatf("credit for unknown stream 0x%0h", code));
       if (now < credit_floor)
-        error($sformatf("credit for stream 0x%0h in cycle %0d, before the sender has to be out of reset", code, now));
+        error($sformatf("credit for stream 0x%0h in cycle %0d, less than %0d cycles after rst_n rose", code, now, ADVERTISE_DELAY));
     end
   end
 
@@ -414,7 +418,6 @@ module voq_tb;
     repeat (3) @(negedge ring_clk);
     @(posedge clk);
     rst_n <= 1'b1;
-    credit_floor = cycle + 1 + sender_delay;
     if (sender_delay == 0)
       sender_rst_n <= 1'b1;
     else begin
@@ -495,7 +498,6 @@ module voq_tb;
     longint last_credits;
     longint last_returns;
     sender.stop_all();
-    sender.hold = 0;
     ready_mode = READY_HIGH;
     resume_all();
     waited = 0;
@@ -524,11 +526,7 @@ module voq_tb;
              board.delivered_total, board.dropped_total, board.watch_worst);
   endtask
 
-  // Ring helpers
-  task automatic ring_wait(int id, output result_t result);
-    ring.wait_result(id, result);
-  endtask
-
+  // Ring accesses
   task automatic ring_write(int slice, logic [7:0] address, logic [7:0] data);
     result_t result;
     ring.access(slice, WRITE, address, data, result);
@@ -763,6 +761,22 @@ module voq_tb;
     end
     if (total < 1000)
       error($sformatf("only %0d cells left slice 2 in the window", total));
+
+    // A new quantum applies from the stream's next turn
+    ring_write(2, 8'd10, 8'd4);
+    step(200);
+    run_longest.delete();
+    served.delete();
+    record_codes.delete();
+    record_seqs.delete();
+    record_on = 1;
+    step(600);
+    record_on = 0;
+    if (!run_longest.exists(codes[0]) || run_longest[codes[0]] != 4)
+      error($sformatf("stream 0x%0h at quantum 4 served turns of up to %0d cells", codes[0],
+                      run_longest.exists(codes[0]) ? run_longest[codes[0]] : 0));
+    record_codes.delete();
+    record_seqs.delete();
     drain_and_check();
   endtask
 
@@ -822,7 +836,7 @@ module voq_tb;
     step(300);
     measure(1500, healthy, gbps);
     $display("RESULT bank_full_gbps %.1f (slice %0d, stated limit 256)", gbps, slice);
-    if (gbps < 256.0 - 3.0)
+    if (gbps < 255.0)
       error($sformatf("healthy stream beside a full slice runs at %.1f Gb/s, below the stated 256", gbps));
     drain_and_check();
   endtask
@@ -868,7 +882,7 @@ module voq_tb;
 
   task automatic events_one_cell(int code);
     logic [1:0] kinds[3] = '{FAULT, RESUME, FLUSH};
-    longint delivered_before;
+    longint left_before;
     foreach (kinds[kind_index]) begin
       for (int faulted_first = 0; faulted_first < 2; faulted_first++) begin
         for (int offset = -1; offset <= 2; offset++) begin
@@ -877,21 +891,26 @@ module voq_tb;
             send_event(code, FAULT);
             step(4);
           end
-          delivered_before = board.delivered[code];
+          left_before = board.delivered[code];
           cell_and_event(code, kinds[kind_index], offset);
           step(40);
 
           // Outcomes the interface fixes for an idle slice
-          if (!faulted_first && kinds[kind_index] == FAULT && offset <= 0 && board.delivered[code] != delivered_before)
+          if (!faulted_first && kinds[kind_index] == FAULT && offset <= 0 && board.delivered[code] != left_before)
             error($sformatf("cell of stream 0x%0h left although FAULT came %0d cycles after it", code, offset));
-          if (!faulted_first && kinds[kind_index] == FAULT && offset >= 1 && board.delivered[code] == delivered_before)
-            error($sformatf("cell of stream 0x%0h dequeued delivered_before FAULT (offset %0d) did not leave", code, offset));
-          if (!faulted_first && kinds[kind_index] != FAULT && offset != 1 && board.delivered[code] == delivered_before)
+          if (!faulted_first && kinds[kind_index] == FAULT && offset >= 1 && board.delivered[code] == left_before)
+            error($sformatf("cell of stream 0x%0h dequeued before FAULT (offset %0d) did not leave", code, offset));
+          if (!faulted_first && kinds[kind_index] != FAULT && offset != 1 && board.delivered[code] == left_before)
             error($sformatf("cell of stream 0x%0h did not leave (event %0d at offset %0d)", code, kinds[kind_index], offset));
-          if (faulted_first && kinds[kind_index] == RESUME && board.delivered[code] == delivered_before)
+          if (faulted_first && kinds[kind_index] == RESUME && board.delivered[code] == left_before)
             error($sformatf("cell of stream 0x%0h did not leave after RESUME at offset %0d", code, offset));
-          if (faulted_first && kinds[kind_index] != RESUME && board.delivered[code] != delivered_before)
+          if (faulted_first && kinds[kind_index] != RESUME && board.delivered[code] != left_before)
             error($sformatf("cell of faulted stream 0x%0h left (event %0d at offset %0d)", code, kinds[kind_index], offset));
+
+          // A cell that sits in a faulted stream got no lent credit, so its sender holds one below the reserve
+          if (sender.credits[code] != (board.outstanding[code] == 1 ? RESERVE - 1 : RESERVE))
+            error($sformatf("stream 0x%0h holds %0d credits with %0d cells queued (event %0d at offset %0d, faulted %0d)",
+                            code, sender.credits[code], board.outstanding[code], kinds[kind_index], offset, faulted_first));
 
           if (board.faulted[code])
             send_event(code, RESUME);
@@ -901,7 +920,7 @@ module voq_tb;
     end
   endtask
 
-  // Many cells: egress stalled so the stream backs up to its cap, then FAULT and FLUSH
+  // Many cells queued behind a stalled egress, then FAULT and FLUSH
   task automatic events_many(int code);
     ready_mode = READY_LOW;
     sender.set_backlog(code, 80);
@@ -996,6 +1015,8 @@ module voq_tb;
     gap_code = -1;
     $display("RESULT flush_gap: stream 0x%0h got %0d cells in %0d cycles of flush drops, longest gap %0d cycles",
              other, gap_cells, cycle - start, gap_worst);
+    // Drops and picks alternate, so the other stream gets every second cycle, and one more cycle
+    // is allowed for a payload read that waits on a bank write
     if (gap_worst > 3)
       error($sformatf("stream 0x%0h waited %0d cycles between cells during a flush of its slice", other, gap_worst));
     if (real'(gap_cells) < 0.45 * real'(cycle - start))
@@ -1006,7 +1027,7 @@ module voq_tb;
     wait_stream(other, 400);
   endtask
 
-  // The most cells that can still leave after a FAULT: stall the egress with one stream backed up
+  // Most cells left behind a FAULT, with the egress stalled and one stream backed up
   task automatic events_worst_after_fault(int code);
     ready_mode = READY_LOW;
     sender.set_backlog(code, 70);
@@ -1018,6 +1039,22 @@ module voq_tb;
     $display("events: worst count of cells leaving after an event so far %0d (bound %0d)", board.watch_worst, LEAVE_AFTER_EVENT_MAX);
     send_event(code, RESUME);
     sender.set_backlog(code, 0);
+    wait_stream(code);
+  endtask
+
+  // A cell and a credit return of one stream in one cycle, with one credit held: the cell is
+  // taken and the return refused
+  task automatic events_cell_and_return(int code);
+    send_event(code, FAULT);
+    step(4);
+    repeat (RESERVE - 1) sender.direct.push_back(code);
+    step(RESERVE + 20);
+    sender.direct.push_back(code);
+    sender.forced_returns.push_back(code);
+    step(20);
+    if (board.outstanding[code] != RESERVE)
+      error($sformatf("stream 0x%0h: %0d of %0d cells queued after a cell and a return met", code, board.outstanding[code], RESERVE));
+    send_event(code, RESUME);
     wait_stream(code);
   endtask
 
@@ -1033,6 +1070,7 @@ module voq_tb;
     events_flushing(code_of(slice, 4));
     events_worst_after_fault(code_of(slice, 6));
     events_tenant_flush(slice);
+    events_cell_and_return(code_of(slice, 7));
     send_event(code_of(slice, 0), RESERVED_EVENT);
     step(10);
     drain_and_check();
@@ -1077,7 +1115,7 @@ module voq_tb;
     record_slice = slice;
     record_on = 1;
 
-    // A with quantum 2 and four cells, B with one: a1 a2 b1 a3 a4
+    // A with quantum 2 and four cells, B with one cell, leave as a1 a2 b1 a3 a4
     send_event(a, FAULT);
     send_event(b, FAULT);
     step(4);
@@ -1107,7 +1145,7 @@ module voq_tb;
     step(40);
     expect_order('{a, b, a, b, a, b}, '{first_a, first_b, first_a + 1, first_b + 1, first_a + 2, first_b + 2}, "A and B at quantum 1");
 
-    // A one-cell stream gains a cell in the cycle it loses one; the gap sweep hits that cycle
+    // A one-cell stream gains a cell in the cycle it loses one, which one step of the gap sweep hits
     for (int gap = 0; gap <= 5; gap++) begin
       wait_idle();
       first_c = sender.next_seq[c];
@@ -1144,22 +1182,26 @@ module voq_tb;
   // ---------------------------------------------------------------- credit_return
   task automatic test_credit_return();
     int slice;
-    int eleventh;
+    int bursting;
+    int alone;
     int peak;
     int total;
     real gbps;
     watchdog_cycles = 14000;
     slice = 4;
-    eleventh = code_of(slice, 10);
+    bursting = POOL / (CAP - RESERVE) + 1;
+    alone = code_of(slice, bursting);
     power_on();
     wait_advertised(1);
 
-    // Ten streams start one after another with the egress stalled, so their lent credits reach
-    // the sender and their cells pile up until the pool is dry. The slice's cells are then all
-    // allocated, and credits and cells in flight add up to 512 plus those past the dequeue.
+    // Just enough streams to outgrow the pool (ten at 64 streams a slice) start one after another
+    // with the egress stalled, so their lent credits reach the sender and their cells pile up until
+    // the pool is dry. Every cell of the slice is then allocated, and the sender's credits and cells
+    // add up to the 512 cells plus those that have left the queue and wait in the full egress
+    // buffer and output FIFO.
     ready_mode = READY_LOW;
     peak = 0;
-    for (int stream = 0; stream < 10; stream++) begin
+    for (int stream = 0; stream < bursting; stream++) begin
       sender.set_backlog(code_of(slice, stream), -1);
       step(60);
     end
@@ -1172,22 +1214,23 @@ module voq_tb;
         peak = total;
     end
     $display("credit_return: credits and cells of slice %0d add up to %0d with the pool dry", slice, peak);
-    if (peak < CELLS)
-      error($sformatf("the pool never ran dry: %0d of %0d cells allocated at most", peak, CELLS));
+    if (peak != CELLS + EGRESS_BUFFER_DEPTH + OUTPUT_FIFO_DEPTH)
+      error($sformatf("credits and cells of slice %0d add up to %0d with the pool dry, expected %0d",
+                      slice, peak, CELLS + EGRESS_BUFFER_DEPTH + OUTPUT_FIFO_DEPTH));
     ready_mode = READY_HIGH;
 
-    // Idle again: lent credits go back, then one stream alone must reach line rate
-    for (int stream = 0; stream < 10; stream++)
+    // Lent credits go back once the streams are idle, and one stream alone must then reach line rate
+    for (int stream = 0; stream < bursting; stream++)
       sender.set_backlog(code_of(slice, stream), 0);
     step(600);
     if (sender.excess() != 0)
       error($sformatf("%0d lent credits still held after the streams went idle", sender.excess()));
-    sender.set_backlog(eleventh, -1);
+    sender.set_backlog(alone, -1);
     step(300);
-    measure(1500, eleventh, gbps);
+    measure(1500, alone, gbps);
     $display("RESULT credit_return_gbps %.1f", gbps);
     if (gbps < 504.0)
-      error($sformatf("the eleventh stream runs at %.1f Gb/s after the returns, below 504", gbps));
+      error($sformatf("the stream alone runs at %.1f Gb/s after the returns, below 504", gbps));
     drain_and_check();
   endtask
 
@@ -1239,9 +1282,10 @@ module voq_tb;
   endtask
 
   // One access in flight to slice 3, and a reset at offset clk cycles after slice 3 took it. The
-  // sweep covers the handshake's two synchronizer round trips with some cycles to spare. ring_rst_n
-  // acts on ring_clk edges only, so its sweep steps one ring_clk cycle at a time.
-  localparam int HANDSHAKE_CYCLES = 32;
+  // handshake starts once byte 3 has arrived and needs two synchronizer round trips, about eight
+  // ring_clk cycles in all, so the sweep runs for twelve. ring_rst_n acts on ring_clk edges only,
+  // so its sweep steps one ring_clk cycle at a time.
+  localparam int HANDSHAKE_CYCLES = 60;
 
   task automatic handshake_case(bit clk_side, int offset, ref logic [7:0] current);
     int first;
@@ -1260,8 +1304,8 @@ module voq_tb;
     while (!(ring.current.id == first))
       @(posedge ring_clk);
 
-    // Byte 0 is sampled at the south edge, then slices 0 to 3 take it one edge each
-    repeat (5) @(posedge ring_clk);
+    // Byte 0 is in the south-edge register now, and slices 0 to 3 take it one edge each
+    repeat (4) @(posedge ring_clk);
     repeat (offset) @(posedge clk);
     if (clk_side) begin
       assert_rst_n();
@@ -1309,8 +1353,7 @@ module voq_tb;
     wait_advertised(0);
     step(200);
 
-    // rst_n alone, shortest, in mid-traffic; cells and returns right after it are ignored,
-    // two cycles later they meet a block without credits
+    // rst_n alone at its minimum length in mid-traffic, with cells and returns around the release
     pulse_rst_n(8, 3);
     step(40);
     ring_check(2, 8'd5, 8'h01);
@@ -1326,7 +1369,7 @@ module voq_tb;
     step(40);
     ring_check(2, 8'd7, 8'h01);
 
-    // ring_rst_n alone in mid-traffic: registers and cells carry on
+    // ring_rst_n alone in mid-traffic leaves registers and cells alone
     ring_write(2, 8'd5, 8'd9);
     wait_advertised(0);
     step(100);
@@ -1334,7 +1377,7 @@ module voq_tb;
     step(60);
     ring_check(2, 8'd5, 8'd9);
 
-    // A frame in the first cycle after ring_rst_n is lost; one in the third is taken
+    // A frame in the first cycle after ring_rst_n is lost and one in the third is taken
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     repeat (4) @(posedge ring_clk);
@@ -1406,9 +1449,7 @@ module voq_tb;
     result_t result;
     int dry;
     int unknown;
-    logic [7:0] data;
-    bit ok;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 30000;
     power_on();
 
     // Read-only and reset values
@@ -1442,7 +1483,7 @@ module voq_tb;
     end
     ids.delete();
 
-    // Read them back; each read frame also carries the data of the previous read of its slice
+    // Read them back, each read frame carrying the data of the previous read of its slice
     foreach (targets[index])
       ids.push_back(ring.post(targets[index] < 0 ? 15 : targets[index], targets[index] < 0 ? COLLECT : READ,
                               8'(addresses[index]), 8'h00));
@@ -1495,7 +1536,7 @@ module voq_tb;
     ring_write(1, 8'd0, 8'h00);
     ring_check(1, 8'd0, 8'h00);
 
-    // Other addresses read 0 and ignore writes; STREAMS is read only
+    // Other addresses and the read-only STREAMS register
     ring_write(2, 8'h81, 8'h12);
     ring_check(2, 8'h81, 8'(STREAMS));
     ring_write(2, 8'hFF, 8'h5A);
@@ -1522,7 +1563,7 @@ module voq_tb;
     ids.delete();
     ring_check(4, 8'd20, 8'h44);
 
-    // Reserved command and collect frames do nothing; hop counts 8 to 15 address no slice
+    // Reserved command, collect frames and hop counts 8 to 15 change nothing
     ring.access(4, RESERVED_COMMAND, 8'd20, 8'h99, result);
     ring.access(4, COLLECT, 8'd20, 8'h99, result);
     for (int hop = 8; hop < 16; hop++)
