@@ -381,19 +381,21 @@ applied there.
        arrives at an empty queue can be dequeued no earlier than the next
        cycle.
    * - FAULT and a cell of its stream in one cycle
-     - The event is applied first. The cell is queued, gets no lent credit
-       and is written to the emptier bank.
+     - The event is applied first. The cell is queued as a cell of a
+       faulted stream: it gets no lent credit and goes to the emptier bank.
    * - RESUME and a cell of its stream in one cycle
-     - The event is applied first. The cell is queued and may get a lent
-       credit.
+     - The event is applied first. The cell is queued as a cell of an
+       unfaulted stream: it can get a lent credit and its bank follows the
+       unfaulted rule.
    * - FLUSH and a cell of its stream in one cycle
      - The cell is kept and leaves later. Every cell of the stream that
-       arrived in an earlier cycle and has not yet been dequeued is dropped.
+       arrived in an earlier cycle and has not yet been picked is dropped.
    * - FAULT and a dequeue of its stream at the slice
      - The dequeued cell leaves. No cell of the stream is dequeued from the
        next cycle until a RESUME.
    * - FLUSH and a dequeue of its stream at the slice
-     - The dequeued cell leaves. The cells behind it are dropped.
+     - The dequeued cell leaves, and so does a cell of the stream waiting in
+       the pick register. The cells behind them are dropped.
    * - RESUME and a dequeue of its stream
      - Cannot meet: a faulted stream is not dequeued. The stream can be
        dequeued from the cycle after the RESUME.
@@ -403,11 +405,14 @@ applied there.
        leaves flush drops in progress running. A FLUSH while drops are
        pending drops the whole queue as it stands then.
    * - event for a stream with cells already dequeued
-     - Those cells leave, at most 20 of them after the event
+     - Those cells leave, at most 21 of them after the event
        (specification, section Where the queue ends).
    * - credit return and a cell of one stream in one cycle
      - The cell is counted first, then the return. With one credit held,
        the cell is taken and the return is refused (status bit 4).
+   * - credit return sent after a cell of the same stream
+     - Cannot overtake it: returns and cells take the same registers to the
+       slice, so the slice counts them in the order sent.
    * - credit return and a departure of one stream at the slice
      - The departure is counted first. A return that would take the
        stream's allocation below 4 is refused (status bit 4).

@@ -48,55 +48,69 @@ north row and 4 to 7 the south row, each numbered west to east, and column
 Sizes
 =====
 
-``STREAMS`` (streams per slice) is the one sizing parameter. It is 64 in
-this design and may be set from 48 to 80 after trial synthesis. Every width
-and register range follows from it. All cell counts in this document are
-estimates.
+``STREAMS`` (streams per slice) is the one sizing parameter. It may be set
+from 48 to 80, and every width and register range follows from it. The
+slice trial synthesis (runs/slice-trial-synthesis.rst) counted 34,004 cells
+at 64 streams and 28,828 at 48, against the estimate of 25,000, so the RTL
+is set to 48, the allowed value nearest the estimate. The table gives both
+sizes. All cell counts in this
+document are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 28 14 14 44
 
    * - Item
-     - Value at 64
+     - At 64
+     - At 48
      - Rule
    * - ``STREAMS``
      - 64
+     - 48
      - 48 to 80
    * - local stream width ``SW``
+     - 6
      - 6
      - ``clog2(STREAMS)``, 7 at 80
    * - global stream width ``GSW``
      - 9
+     - 9
      - ``3 + SW``
    * - ``CELLS`` per slice
      - 512
+     - 512
      - two banks of 256, cell number ``{bank, address[7:0]}``
    * - payload and descriptor
-     - 512 and 64 bits
-     - fixed
+     - 512, 64
+     - 512, 64
+     - bits
    * - ``RESERVE``
-     - 4 credits
-     - per stream
+     - 4
+     - 4
+     - credits per stream
    * - ``CAP``
-     - 32 credits
-     - per stream
+     - 32
+     - 32
+     - credits per stream
    * - pool after reset
      - 256
-     - ``CELLS - RESERVE * STREAMS`` (320 at 48, 192 at 80)
+     - 320
+     - ``CELLS - RESERVE * STREAMS``
    * - ``CRD_FIFO_DEPTH``
+     - 8
      - 8
      - per slice, in the top's credit merge
    * - ``ADVERTISE_DELAY``
-     - 64 cycles
+     - 64
+     - 64
      - ``clk`` cycles after a slice leaves reset
    * - DRR quantum
      - 8 bits
+     - 8 bits
      - one register per stream, in cells
 
-At ``STREAMS`` = 64 every local number is a valid stream, so the "unknown
-stream" error can only occur at other sizes (for example local stream 80
-to 127 at ``STREAMS`` = 80).
+At 64 streams every local number is a valid stream. At 48, local numbers 48
+to 63 name no stream and raise the "unknown stream" error.
 
 Latency
 =======
@@ -176,7 +190,7 @@ spend the same slot again.
 Egress buffer
 -------------
 
-A slice reserves an egress buffer slot when DRR picks a cell, and the slot
+A slice reserves an egress buffer slot when its loop serves a cell, and the slot
 is free again when the cell moves to the slice output register.
 
 .. list-table::
@@ -186,7 +200,7 @@ is free again when the cell moves to the slice output register.
    * - Edge
      - Step
    * - p
-     - DRR pick, slot reserved
+     - cell served by the loop, slot reserved
    * - p+1
      - payload read issued
    * - p+2
@@ -198,12 +212,13 @@ is free again when the cell moves to the slice output register.
    * - p+5
      - cell in the slice output register, slot released
    * - p+6
-     - first pick that can use the slot
+     - first serve that can use the slot
 
 One slice alone therefore needs 6 slots to run at one cell per cycle. Each
 payload read that waits one cycle for a bank write stretches the loop by a
-cycle for that slot, so the buffer has 8 entries: 6 for the loop and 2 so
-that an occasional bank clash does not cost a cycle of egress.
+cycle for that slot, so the RTL gives the buffer 8 entries (``E``): 6 for
+the loop and 2 so that an occasional bank clash does not cost a cycle of
+egress.
 
 Output FIFO
 -----------
@@ -234,11 +249,10 @@ credit comes back when the FIFO pops an entry.
    * - g+8
      - first grant that can spend the credit
 
-The loop is 8 cycles, so 8 credits give one cell per cycle, and the FIFO
-has one entry more than the loop (9). With fewer credits ``C`` the rate
-falls to ``C/8`` of a cell per cycle, for example 6 credits give 384 Gb/s,
-which was the failure that made the arbiter move to the middle of the
-spine.
+The loop is 8 cycles, so 8 credits give one cell per cycle. The FIFO holds
+one cell more than the loop (``F`` = 9, the output register and 8 entries),
+and the arbiter starts with 9 credits. With fewer credits ``C`` the rate
+falls to ``C/8`` of a cell per cycle, for example 6 credits give 384 Gb/s.
 
 Credit merge
 ------------
@@ -281,18 +295,19 @@ For each stream ``s`` the slice keeps:
    * - ``queued[s]``
      - cells linked in the stream's list
    * - ``alloc[s]``
-     - ``owe + held + queued`` plus the stream's cells that are picked
-       and whose payload read is not yet issued
+     - ``owe + held + queued`` plus the stream's served cells still in the
+       read queue
 
 and ``P``, the number of credits in the pool. The rules are:
 
 * After reset: ``owe[s]`` = 4, ``held[s]`` = 0, ``queued[s]`` = 0 and
-  ``P`` = 256.
+  ``P`` = ``CELLS - 4 * STREAMS`` (320 at 48 streams, 256 at 64).
 * A cell arrives for ``s``: if ``held[s]`` = 0 the cell is dropped and
   status bit 0 is set. Otherwise ``held[s]`` decreases and ``queued[s]``
   increases. If ``s`` is not faulted, ``alloc[s]`` < 32 and ``P`` > 0, the
   slice also lends one credit (``P`` decreases, ``owe[s]`` increases).
-* A cell departs when its payload read is issued or when a flush drops it.
+* A cell departs when it leaves the read queue, with its payload read
+  issued or, for a dropped cell, without one.
   Its credit goes back to ``s`` (``owe[s]`` increases), unless
   ``alloc[s]`` > 4 and ``P`` = 0, in which case it goes to the pool
   (``P`` increases, ``alloc[s]`` decreases). This is how the pool is
@@ -306,13 +321,23 @@ and no ``alloc[s]`` exceeds 32, so the payload banks cannot overflow. The
 reserve is kept as well: no rule takes ``alloc[s]`` below 4.
 
 When several of these happen to one stream in one cycle, the slice applies
-them in the order departures, arrival (with lending), credit return, and
-each condition reads the value left by the ones before it. For example,
-with ``alloc[s]`` = 5 and ``P`` = 0, a departure and a return in one cycle
-send the departure's credit to the pool (``alloc[s]`` = 4), and the return
-is then refused, so the stream keeps its reserve. Two departures of one
-stream can fall in one cycle (a payload read issued from the read queue
-and a flush drop).
+them in the order departure, arrival (with lending), credit return, and each
+condition reads the value left by the ones before it. At most one cell
+departs per cycle. For a sender that keeps the rules below, the order never
+changes the outcome: a return is only sent with at least 5 credits in hand,
+so the stream's allocation stays at or above 4 whatever else happens in that
+cycle (the message model checks this). The order matters for a sender that
+breaks the rules. For example, with ``held[s]`` = 1 a cell and a return in
+one cycle give an accepted cell and a refused return.
+
+A credit sent on ``crd_valid`` moves from ``owe`` to ``held`` one edge after
+the credit output register takes it. Credit returns travel with the cells
+through the same registers, so a return can never overtake a cell of its
+stream. The message model shows why this matters: if a return could arrive
+after a cell that the sender sent later, the cell's departure can return
+its credit to the pool first, the return is then refused, and the slice
+keeps counting a credit that the sender has given up. The stream then holds
+one credit less for good.
 
 Lending and the credit loop
 ---------------------------
@@ -329,8 +354,8 @@ or a busy credit merge.
 
 Lending grows a sending stream by one credit per accepted cell, so a stream
 starting from its reserve of 4 reaches 32 after 28 cells. With the pool of
-256, eight streams of one slice can be at the cap together (8 x 28 = 224);
-at ``STREAMS`` = 80 the pool of 192 still serves six.
+256, nine streams of one slice can be at the cap together (9 x 28 = 252).
+The pool of 320 at 48 streams serves eleven.
 
 Return rule
 -----------
@@ -347,8 +372,8 @@ Advertisement
 The sender's counters start at zero with the same reset as the block. A
 slice waits ``ADVERTISE_DELAY`` = 64 ``clk`` cycles after its reset
 synchronizer releases and then sends each stream's reserve as owed credits.
-The eight slices together owe 8 x 64 x 4 = 2,048 credits, and the port
-carries one per cycle, so the advertisement lasts at least 2,048 cycles.
+The eight slices together owe 8 x 48 x 4 = 1,536 credits, and the port
+carries one per cycle, so the advertisement lasts at least 1,536 cycles.
 The order of the credits is free. The sender must be out of reset before
 the first credit appears.
 
@@ -360,16 +385,18 @@ Enqueue
 
 The slice input register holds each cell for one cycle. At edge 4 the
 payload (four 128-bit lanes) and descriptor are written to one bank, the
-cell's next-pointer entry is cleared, the previous tail's next-pointer entry
-is written with the new cell number, and the tail (or head, for an empty
-queue) and count are updated. A write never waits, because ingress has no
-ready.
+previous tail's next-pointer entry is written with the new cell number, and
+the tail (or head, for an empty queue) and count are updated. The new cell's
+own entry is left as it is until the cell gets a successor, since the loop
+never reads the entry of a list's last cell. A write never waits, because
+ingress has no ready.
 
 Bank choice
 -----------
 
 Each payload bank is single port, so a write and a read of one bank cannot
-share a cycle. The enqueue picks the bank as follows:
+share a cycle. The enqueue picks the bank as follows, using the fault state
+from before any event of the same cycle:
 
 1. A cell of a stream that is faulted at enqueue goes to the emptier bank
    (bank 0 on a tie), even if that makes the cycle's payload read wait.
@@ -378,10 +405,15 @@ share a cycle. The enqueue picks the bank as follows:
    that cycle, it goes to the emptier bank (bank 0 on a tie).
 3. Otherwise it goes to the other bank, and the read waits one cycle.
 
+A bank whose next free number is still on its way out of the free list's
+prefetch counts as full for that cycle. The bank is chosen before the credit
+check, so a cell dropped for lack of credit still makes a read of its bank
+wait.
+
 Rule 1 keeps faulted cells, which can sit for a long time, spread over both
-banks. Without it a long fault fills one bank, every later write meets the
-read in the other bank, and the healthy streams of the slice lose half their
-rate.
+banks. Without it a long fault fills one bank, every later write goes to
+the bank that holds the healthy streams' cells and meets their reads, and
+those streams lose half their rate.
 
 While one bank is full, every write goes to the other bank. In the worst
 case every read also needs that bank (for example when the full bank holds
@@ -413,40 +445,56 @@ DRR
 DRR serves the streams that are non-empty, unfaulted and have no flush
 drops pending. A stream's turn serves up to its quantum of cells (register
 value 0 acts as 1) and ends early when the stream becomes empty or
-ineligible. The next turn goes to the next eligible stream in increasing
-local number, wrapping at ``STREAMS``. Because every cell has the same
+ineligible. When no other stream is waiting, the turn starts again. The
+next turn goes to the next eligible stream in increasing local number after
+the last one picked, wrapping at ``STREAMS``. Because every cell has the same
 size, a turn never carries a deficit forward, so only the current stream's
 count is kept. A stream's share among backlogged streams is its quantum
 over the sum of their quanta: with quanta 32 and 8, two backlogged streams
 get 80% and 20% of the slice. A quantum written through the ring takes
 effect at the stream's next turn.
 
-A pick needs a free egress buffer slot and room in the read queue.
+The pick is made one cycle ahead: a pick register holds the stream whose
+turn comes next and its prefetched head cell. A cell served by the loop
+needs a free egress buffer slot and room in the read queue.
 
 Dequeue loop
 ------------
 
-The dequeue loop is the one single-cycle loop of the design. The next-
-pointer read address comes either from the word that the macro has just
-returned (the same stream goes on) or from the prefetched head of the
-stream that DRR picked a cycle earlier. The path is the macro's clock to
+The dequeue loop is the one single-cycle loop of the design. Each cycle it
+serves at most one cell and issues that cell's next-pointer read. Two lanes
+share it: the DRR lane serves the stream whose turn it is, and the drop lane
+walks the list of one flushing stream (see `Faults and flush`_). The read
+address comes either from the word that the macro has just returned (the
+lane served at the last edge goes on) or from a flop (the lane's held next
+cell, or the pick register). The path is the macro's clock to
 output, the lane select, one 2:1 choice and the macro's address setup.
 Nothing else may join it, because the parity check will be added here (see
 `Parity ECO`_) and the loop keeps at least 150 ps of setup slack for it.
 
-Two bypasses keep the loop correct:
+These bypasses keep the loop correct:
 
 * A read of a next pointer in the cycle in which it is written takes the
   write data. Example: stream A holds one cell ``a1``. In one cycle ``a1``
-  is picked and ``a2`` arrives, so the read of ``next(a1)`` meets the write
+  is served and ``a2`` arrives, so the read of ``next(a1)`` meets the write
   of ``next(a1) = a2``.
-* The prefetched head is forwarded from the macro word. Example: A has
-  quantum 2 and cells ``a1`` to ``a4``, B has one cell ``b1``. The order is
-  ``a1 a2 b1 a3 a4``. When DRR comes back to A, A's head flop may not yet
-  hold ``a3``, so the head is taken from the word that read ``next(a2)``.
+* A stream's head flop is refreshed two edges after the stream was served,
+  from a registered copy of the macro word. The pick and the drop lane
+  therefore take the head of a stream served at the last edge from the
+  word, and of one served at the edge before from its registered copy.
+  Example: A has quantum 2 and cells ``a1`` to ``a4``, B has one cell
+  ``b1``. The order is ``a1 a2 b1 a3 a4``. When the pick for A's second
+  turn is made, A's head flop still holds ``a2``, and ``a3`` comes from the
+  copy of the word that read ``next(a2)``.
+* An enqueue to a stream that has just become empty writes its head flop,
+  and wins over a refresh left over from the stream's last served cell.
 
-Payload reads go through a read queue of 4 addresses, so a read that waits
-for a bank write does not stop the loop. When the payload is captured in
+Served cells go through a read queue of 4 entries, so a read that waits for
+a bank write does not stop the loop. The first cell of a DRR turn is read
+straight from the pick register when the queue is empty. A dropped cell
+passes the queue without a read. Cells leave the queue head one per cycle,
+and that is when they depart: the cell number goes back to its free list and
+the credit account counts the departure. When the payload is captured in
 the egress buffer, the slice pulses ``out_commit``. The top counts commits
 and grants each slice only cells it has committed, so a read that waited
 can never miss a granted slot.
@@ -458,23 +506,26 @@ Faults and flush
 reserved, ignored and sets status bit 2.
 
 * FAULT: the stream takes part in no DRR pick from the next cycle. A cell
-  already picked still leaves. A FAULT on a faulted stream changes nothing.
+  already picked (served, or waiting in the pick register) still leaves. A
+  FAULT on a faulted stream changes nothing.
 * RESUME: the stream is eligible again. A RESUME of an unfaulted stream
   changes nothing.
 * FLUSH: drops every cell queued in the stream at the cycle it is applied,
-  whatever the fault state, and leaves the fault state as it is. A cell
-  enqueued in the same cycle is kept. A second FLUSH before the first
-  finishes drops the whole queue as it stands then.
+  whatever the fault state, and leaves the fault state as it is. The cell
+  served in that cycle and a cell waiting in the pick register leave
+  normally, and a cell enqueued in that cycle is kept. A second FLUSH before
+  the first finishes drops the whole queue as it stands then.
 
 A faulted stream keeps receiving cells while the sender holds credits for
 it, but the slice lends it nothing more, so it holds at most its current
 allocation.
 
-Drops take the dequeue loop without a payload read or an egress slot. When
-both a drop and a DRR pick are waiting, the loop alternates between them,
-so the other streams of the slice keep at least half of its dequeue rate.
-When only one kind is waiting, it takes every cycle. Each drop is a
-departure for the credit account. For example, a FLUSH of 256 queued cells
+Drops take the dequeue loop without a payload read or an egress slot. The
+drop lane serves one flushing stream at a time, the lowest-numbered first.
+When both lanes have a cell to serve, the loop alternates between them, so
+the other streams of the slice keep at least half of its dequeue rate. When
+only one lane has work, it takes every cycle. Each drop is a departure for
+the credit account. For example, a FLUSH of 256 queued cells
 of one stream takes 512 cycles while another stream of the slice is
 backlogged, and that stream gets a cell every second cycle meanwhile.
 
@@ -483,16 +534,18 @@ Where the queue ends
 
 The queue ends at the DRR pick. A cell that has been picked is on its way
 out and leaves after a FAULT or FLUSH of its stream. The write engine must
-accept these cells without waiting for a RESUME. For one stream the number
-of such cells is at most
+accept these cells without waiting for a RESUME, or every stream behind
+them stops (the message model finds this deadlock). For one stream the
+number of such cells is at most
 
-    N = E + S + F
+    N = P + E + S + F
 
-with ``E`` the egress buffer depth of its slice (picked cells in the read
-queue already hold a slot there), ``S`` the registers between the slice and
-the output FIFO (the slice output register and the two chain registers) and
-``F`` the output FIFO depth. With E = 8, S = 3 and F = 9 the bound is 20
-cells. The testbench counts them after every FAULT and FLUSH.
+with ``P`` = 1 the pick register, ``E`` = 8 the egress buffer (served cells
+in the read queue already hold a slot there), ``S`` = 3 the registers
+between the slice and the output FIFO (the slice output register and two
+chain registers, one fewer for the east columns) and ``F`` = 9 the output
+FIFO with its output register. The bound is 21 cells. The testbench counts
+them after every FAULT and FLUSH.
 
 Errors
 ======
@@ -829,6 +882,79 @@ these rules apply to it:
 * The outline, the ports and the macro placement stay as they are, fewer
   than 3% of the slice's instances change, and both levels meet the same
   targets.
+
+Model checking
+==============
+
+Per-stream order under credits, faults and flushes is the block's main job,
+so two Murphi models check the protocol and the pipeline at the smallest
+size at which requests collide. ``make model`` builds and runs both with
+rumur (outside CI). A model that finds an error, or runs past five minutes,
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Model
+     - Size
+     - Checks
+   * - message model
+     - 2 streams, 4 cells, reserve 1, cap 2 (pool 2), 3 cells per stream,
+       2 events, one ``rst_n``, ingress, credit and egress paths 2 deep
+     - no cell without a credit, no refused return, conservation, reserve
+       and cap, sender and slice agree on credits held, order at the write
+       engine, cells after a FAULT within the egress path, and that every
+       unfaulted stream can always drain (liveness)
+   * - pipeline model
+     - 2 streams (quanta 2 and 1), 2 banks of 2 cells, read queue 2, egress
+       buffer 2, any cell, event and grant in every cycle
+     - every cell free exactly once or owned by one list, queue counts,
+       the loop serves only the oldest cell of its stream, payload reaches
+       the right egress slot, every read has its slot, no DRR wait of two
+       cycles for drops, and that the slice can always drain (liveness)
+
+In the message model every step is atomic and any order is possible, and a
+message that the receiving state does not expect is an error. The pipeline
+model takes one rule per clock edge, with the tables (queue state, head
+flops, next pointers, free lists, payload, read queue, egress buffer) and
+the loop registers of the plan, including the next-pointer bypass, the head
+forward from the word and its copy, the pick register and the two lanes.
+
+The models leave out the following. The message model has one slice and no
+credit merge across slices, treats a dequeue as one step (the pipeline model
+covers its inside) and does not model the DRR order. The pipeline model has
+no credit account (the cells in use are bounded by the cell count instead),
+takes a freed cell number as free from the next cycle, reads a served cell's
+payload from the read queue no earlier than the next cycle and has no parity,
+ring or quantum register.
+
+Runs of ``make model`` on the current files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - message model
+     - 2,622,230
+     - 77 s
+     - no error
+   * - pipeline model
+     - 775,315
+     - 233 s
+     - no error
+
+What the models decided is in the rules above: credit returns never overtake
+cells (section Credits), the order of one stream's credit events in a cycle
+does not matter for a sender that keeps the rules, the flush count leaves out
+the cell served in the same cycle and the picked cell, an enqueue to an
+emptied stream wins over the lagging head refresh, and the write engine must
+not wait for RESUME. The Laxfield-VOQ design review lists each failing case
+with the test that covers it.
 
 Estimates
 =========
