@@ -92,7 +92,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "voq_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,134 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, the
+10% derate on the typical-only SRAM views and 30 ps of setup uncertainty, in the functional mode.
+Before the clock tree the clocks are ideal and hold figures are only indicative. Slice figures at
+the top rest on the slice's abstract and are estimates. Overflow is the global placer's final
+figure where no global route was run, and global-route overflow in tracks where it was. Area is
+standard-cell area without macros and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 16 10 9 9 12 7 10 22
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S-synth, STREAMS 48 to 80
+     - slice
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice-trial-synthesis.rst (48 streams: 28,828 cells; 64: 34,004)
+   * - P1, first RTL, 64 streams
+     - slice
+     - scan stitch
+     - -564.7
+     - -414.0
+     - -6.8
+     - 0.099
+     - not run
+     - 6,414
+     - slice-trial-placement.rst
+   * - P2, tree search in DRR
+     - slice
+     - scan stitch
+     - -250.6
+     - -34.8
+     - -30.0
+     - 0.099
+     - not run
+     - 6,651
+     - slice-trial-placement.rst
+   * - P3, repair with Vt swaps
+     - slice
+     - scan stitch
+     - +30.1
+     - 0.0
+     - -30.1
+     - not run
+     - not run
+     - 6,625
+     - slice-trial-placement.rst
+   * - P6, later RTL, 64 streams
+     - slice
+     - scan stitch
+     - +33.3
+     - 0.0
+     - -32.4
+     - 0.100
+     - not run
+     - 6,564
+     - slice-trial-placement.rst
+   * - scan domains
+     - slice
+     - scan stitch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice-scan-chain-domains.rst (chain 3 crossed clocks without a latch, fixed)
+   * - eqcheck runs 1 to 8
+     - slice
+     - scan stitch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice-equivalence-rtl-copy.rst (two failures from RTL edited during a run)
+   * - early constraints P5, P6
+     - slice
+     - scan stitch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice-early-constraints.rst
+   * - T1, first top placement
+     - top
+     - placement
+     - -114.4 (rst_n bound), clk -6.4
+     - -0.40
+     - +18.9
+     - 152,315 tracks (3.7% of the die)
+     - not run
+     - 6,195
+     - top-place-1.rst, top-egress-or.rst
+   * - T2, column OR stages, 8-row band
+     - top
+     - placement
+     - -81.2 (rst_n bound), clk +59.8
+     - -0.16
+     - +19.4
+     - 243 tracks
+     - not run
+     - 5,839
+     - top-column-or.rst
+   * - T3, column OR stages, 64-row band
+     - top
+     - placement
+     - clk +79.9
+     - 
+     - +19.2
+     - 32 tracks
+     - not run
+     - 5,779
+     - top-column-or.rst
