@@ -2,6 +2,10 @@ include = ["signoff/voq_top.limits.toml", "flow/top/voq_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
+# The slice's routed views; CI, which places the slice only, passes its abstract instead
+[vars]
+slice_views = "build/slice/views"
+
 [files]
 synth = "build/top/synth/voq_top.v"
 def = "build/top/final/voq_top.def"
@@ -34,8 +38,9 @@ model = ["models/fakeregfile_64x64.v"]
 # The hardened slice; its views come from the slice's own flow
 [[macro]]
 name = "voq_slice"
-lef = "build/slice/abstract/voq_slice.lef"
-lib = { slow = "build/slice/abstract/voq_slice_SS.lib", typical = "build/slice/abstract/voq_slice_TT.lib", fast = "build/slice/abstract/voq_slice_FF.lib" }
+lef = "$slice_views/voq_slice.lef"
+gds = "build/slice/final/voq_slice.gds"
+lib = { slow = "$slice_views/voq_slice_SS.lib", typical = "$slice_views/voq_slice_TT.lib", fast = "$slice_views/voq_slice_FF.lib" }
 
 [[allow]]
 what = "latch"
