@@ -25,9 +25,15 @@ set_design_rules -same_polarity -keep_tap_names
 # Kept hierarchy only for counting cells by unit
 if { [env_or SYNTH_KEEP_HIERARCHY 0] } { set_keep_hierarchy -all }
 
+# Modules that placement needs whole, such as the top's egress OR of each column
+set keep_modules [env_or SYNTH_KEEP_MODULES]
+if { [llength $keep_modules] } { set_keep_hierarchy {*}$keep_modules }
+
 set read_args [list -top $top]
 foreach module [env_or SYNTH_BLACKBOX] { lappend read_args -blackbox $module }
 read_rtl {*}$read_args {*}$::env(SYNTH_FILES)
+# Test ports stay free, so that no logic behind them is folded to its functional value
+set scan_ports_free 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages

@@ -8,6 +8,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 
 # Place and route takes OpenROAD scripts
 PNR := laypnr -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 
 # Simulator
