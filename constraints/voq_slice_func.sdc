@@ -4,6 +4,15 @@ set clk_period 1000
 set ring_period 5000
 source [file join [file dirname [info script]] voq_slice_common.sdc]
 
+# Test ports
+if { ![info exists ::scan_ports_free] || !$::scan_ports_free } {
+  # Mission mode holds scan and the reset bypass off. The layout flow sets scan_ports_free, so
+  # that its repair also sees the shift paths, which hold at any clock rate.
+  set_case_analysis 0 [get_ports scan_en]
+  # The reset ports then reach only the synchronizers' clear pins.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 set at_ring [at_mean_arrival ring_clk]

@@ -51,3 +51,32 @@ set place_density 0.62
 # Scan
 set scan_chains 4
 set sync_first_stage_pattern {u_*sync*.meta*}
+
+# Router commands that OpenROAD lacks come from the hooks of the installed router
+if { [info exists ::env(LAYOUT_HOOKS)] } { source $::env(LAYOUT_HOOKS) }
+
+# Test ports stay free in every layout step, so repair sees the shift paths too.
+# Timing reports and views clear this to time the functional mode as signed off.
+set scan_ports_free 1
+
+# Clock tree
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 20
+set clock_max_slew 50
+set macro_clock_pins {clk wclk rclk}
+
+# Repair after the tree and after global routing, in ps
+set setup_margin 10
+set hold_margin 10
+set repair_corners {SS FF}
+
+# Routing
+set route_adjustment 0.25
+set fill_cells [concat {*}[lmap vt $vt_list {
+  lmap kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $kind _ASAP7_75t_ $vt }
+}]]
+
+# The macros ship without layout, so the GDS keeps them as empty cells.
+set gds_allow_empty {fake.*}

@@ -8,6 +8,7 @@ set_thread_count $threads
 read_db $build/6_scan_stitch.odb
 
 # The constraints come from a copy without set_driving_cell, which would add the port driver to every arc.
+set scan_ports_free 0
 read_sdc $build/abstract/sdc/voq_slice_func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement

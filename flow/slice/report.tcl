@@ -7,6 +7,7 @@ set_thread_count $threads
 read_db $build/6_scan_stitch.odb
 set mode func
 if { [info exists ::env(TIMING_MODE)] } { set mode $::env(TIMING_MODE) }
+set scan_ports_free 0
 read_sdc constraints/voq_slice_$mode.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
