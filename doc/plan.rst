@@ -454,6 +454,13 @@ over the sum of their quanta: with quanta 32 and 8, two backlogged streams
 get 80% and 20% of the slice. A quantum written through the ring takes
 effect at the stream's next turn.
 
+The shares only hold if the credits come back in the same proportion.
+Lending keeps about 27 owed credits per busy stream waiting for the credit
+port, which carries one credit a cycle, so the sender's credits and not DRR
+would set the rates if the port served the streams in plain round-robin
+(quanta 32 and 8 then gave 50% each in a trial). The slice therefore sends
+its owed credits in turns of up to the stream's quantum, like the cells.
+
 The pick is made one cycle ahead: a pick register holds the stream whose
 turn comes next and its prefetched head cell. A cell served by the loop
 needs a free egress buffer slot and room in the read queue.

@@ -18,7 +18,7 @@ slice: slice-place slice-abstract slice-eqcheck slice-check
 slice-synth: $(SLICE_DIR)/synth/voq_slice.v
 slice-floorplan: $(SLICE_DIR)/3_taps.odb
 slice-place: $(SLICE_DIR)/reports/func/timing.txt $(SLICE_DIR)/reports/shift/timing.txt
-slice-abstract: $(SLICE_DIR)/abstract/voq_slice.lef $(SLICE_DIR)/abstract/voq_slice_SS.lib $(SLICE_DIR)/abstract/voq_slice_FF.lib
+slice-abstract: $(SLICE_DIR)/abstract/voq_slice.lef $(SLICE_DIR)/abstract/voq_slice_SS.lib $(SLICE_DIR)/abstract/voq_slice_TT.lib $(SLICE_DIR)/abstract/voq_slice_FF.lib
 slice-eqcheck: $(SLICE_DIR)/equivalence/passed
 slice-check: $(SLICE_DIR)/reports/check_floorplan.txt
 slice-pictures: $(SLICE_DIR)/reports/floorplan.png $(SLICE_DIR)/reports/place.png
@@ -105,7 +105,7 @@ $(SLICE_DIR)/abstract/sdc/%.sdc: constraints/%.sdc
 
 SLICE_ABSTRACT_SDC := $(patsubst constraints/%,$(SLICE_DIR)/abstract/sdc/%,$(SLICE_SDC))
 
-$(SLICE_DIR)/abstract_SS.md5 $(SLICE_DIR)/abstract_FF.md5: $(SLICE_DIR)/abstract_%.md5: $(SLICE_DIR)/6_scan_stitch.odb $(SLICE_ABSTRACT_SDC) flow/slice/abstract.tcl $(SLICE_COMMON) FORCE
+$(SLICE_DIR)/abstract_SS.md5 $(SLICE_DIR)/abstract_TT.md5 $(SLICE_DIR)/abstract_FF.md5: $(SLICE_DIR)/abstract_%.md5: $(SLICE_DIR)/6_scan_stitch.odb $(SLICE_ABSTRACT_SDC) flow/slice/abstract.tcl $(SLICE_COMMON) FORCE
 	$(slice_stamp)
 
 $(SLICE_DIR)/abstract/voq_slice_SS.lib $(SLICE_DIR)/abstract/voq_slice.lef &: $(SLICE_DIR)/abstract_SS.md5
@@ -113,10 +113,10 @@ $(SLICE_DIR)/abstract/voq_slice_SS.lib $(SLICE_DIR)/abstract/voq_slice.lef &: $(
 	@SLICE_BUILD=$(SLICE_DIR) ABSTRACT_CORNER=SS $(PNR) flow/slice/abstract.tcl > $(SLICE_DIR)/abstract_SS.log 2>&1 || { tail -20 $(SLICE_DIR)/abstract_SS.log; exit 1; }
 	@$(LOG_CHECK) $(SLICE_DIR)/abstract_SS.log
 
-$(SLICE_DIR)/abstract/voq_slice_FF.lib: $(SLICE_DIR)/abstract_FF.md5
-	@echo "slice: abstract FF"
-	@SLICE_BUILD=$(SLICE_DIR) ABSTRACT_CORNER=FF $(PNR) flow/slice/abstract.tcl > $(SLICE_DIR)/abstract_FF.log 2>&1 || { tail -20 $(SLICE_DIR)/abstract_FF.log; exit 1; }
-	@$(LOG_CHECK) $(SLICE_DIR)/abstract_FF.log
+$(SLICE_DIR)/abstract/voq_slice_TT.lib $(SLICE_DIR)/abstract/voq_slice_FF.lib: $(SLICE_DIR)/abstract/voq_slice_%.lib: $(SLICE_DIR)/abstract_%.md5
+	@echo "slice: abstract $*"
+	@SLICE_BUILD=$(SLICE_DIR) ABSTRACT_CORNER=$* $(PNR) flow/slice/abstract.tcl > $(SLICE_DIR)/abstract_$*.log 2>&1 || { tail -20 $(SLICE_DIR)/abstract_$*.log; exit 1; }
+	@$(LOG_CHECK) $(SLICE_DIR)/abstract_$*.log
 
 # Equivalence of the stitched netlist with the RTL
 $(SLICE_DIR)/equivalence.md5: $(SLICE_DIR)/6_scan_stitch.v $(SLICE_DIR)/synth/voq_slice.v $(EQUIVALENCE_SLICE) FORCE
