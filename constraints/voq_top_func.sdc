@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
 
 # Test controls
-# Scan is off in functional mode: the chains are idle and every reset synchronizer is in use.
+# Functional mode runs with scan off, so the chains are idle and every reset synchronizer is in use.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -63,11 +63,20 @@ set_output_delay {*}$ring_ports -max 2000 $ring_outputs
 set_output_delay {*}$ring_ports -min 0 $ring_outputs
 
 # Asynchronous resets
-# rst_n and ring_rst_n are asserted asynchronously and released through a two-flop synchronizer at each
-# destination, in the top and in every slice. The bound keeps the release within one period of the
-# destination clock at every synchronizer, so the whole domain leaves reset within two adjacent cycles.
-# Hold is not checked because the inputs have no fixed phase to either clock.
+# rst_n and ring_rst_n are released through two-flop synchronizers in the top and in every slice. The
+# bound keeps each release within one period of its clock, and hold is not checked because the
+# inputs keep no phase to either clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# Scan crossings
+# The chains pass between clk and ring_clk through lockup latches. With scan_en at 0 these hops carry
+# no data, but the SI arcs of the scan flops have no condition on SE, so the timer sees crossings
+# between two asynchronous clocks. They keep a bound of one clk period and no hold check, as other
+# crossings do. Shift mode times them as one domain.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -9,8 +9,8 @@ set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
 
 # Test controls
-# Shift: every flop takes its scan input, clock gates are open and the reset synchronizers are
-# bypassed by their ports.
+# In shift every flop takes its scan input, every clock gate is open and the reset synchronizers
+# are bypassed by their ports.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -46,8 +46,8 @@ set_output_delay {*}$ring_ports -max 3000 $ring_outputs
 set_output_delay {*}$ring_ports -min 0 $ring_outputs
 
 # Asynchronous resets
-# rst_n and ring_rst_n have no fixed phase to either clock. They are bounded to one shift period at
-# every reset synchronizer and in the logic behind the bypass, and their hold is not checked.
+# rst_n and ring_rst_n keep no phase to either clock, so they are bounded to one shift period and
+# their hold is not checked.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]

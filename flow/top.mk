@@ -1,21 +1,26 @@
-# Top level: synthesis, floorplan, placement and the flow's own checks
+# Top level: synthesis to GDS and the flow's own checks
 
 TOP_BUILD := $(BUILD)/top
-TOP_THREADS := 3
+TOP_THREADS := 4
 TOP_PLACE_DENSITY := 0.6
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/voq_top.v
 TOP_BUMP_SOURCES := $(TOP_BUILD)/bump_sources.toml
-SLICE_ABSTRACT := $(BUILD)/slice/abstract
+
+# The slice's routed views replace its trial abstract once they exist.
+SLICE_VIEWS := $(BUILD)/slice/views
+SLICE_ABSTRACT := $(if $(wildcard $(SLICE_VIEWS)/voq_slice_SS.lib),$(SLICE_VIEWS),$(BUILD)/slice/abstract)
 SLICE_LEF ?= $(SLICE_ABSTRACT)/voq_slice.lef
 SLICE_LIB_SS ?= $(SLICE_ABSTRACT)/voq_slice_SS.lib
-export TOP_BUILD TOP_THREADS TOP_PLACE_DENSITY TOP_NETLIST TOP_BUMP_SOURCES SLICE_LEF SLICE_LIB_SS
+SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/voq_slice_FF.lib
+export TOP_BUILD TOP_THREADS TOP_PLACE_DENSITY TOP_NETLIST TOP_BUMP_SOURCES SLICE_LEF SLICE_LIB_SS SLICE_LIB_FF
 
 TOP_RTL = rtl/voq_pkg.sv $(filter-out rtl/voq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_COMMON := flow/top/load.tcl flow/common/kit.tcl constraints/voq_top_func.sdc $(SLICE_LEF) $(SLICE_LIB_SS)
-TOP_SETTINGS = $(TOP_THREADS) $(TOP_PLACE_DENSITY)
+TOP_COMMON := flow/top/load.tcl flow/common/kit.tcl constraints/voq_top_func.sdc $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+TOP_SETTINGS = $(TOP_THREADS) $(TOP_PLACE_DENSITY) $(TOP_KEEP_MODULES)
 
 .PHONY: top-synth top-floorplan top-place top-congestion top-flat top-check top-picture top-bumps FORCE
+.PHONY: top-cts top-groute top-route top-final top-gds
 FORCE:
 
 $(TOP_BUILD)/keys $(TOP_BUILD)/logs:
@@ -43,13 +48,16 @@ SYNTH_RUN = $(or $(SYNTH),$(error SYNTH is not set: tools/tools.mk names the syn
 
 # Synthesis
 # The slice is a black box here, timed by its slow view. Synthesis reads a copy of the sources, so
-# that an edit during the run shows up as a changed key on the next call.
+# that an edit during the run shows up as a changed key on the next call. The egress OR of each column
+# stays a module of its own, so that placement can put it at its column.
+TOP_KEEP_MODULES := voq_top_column_or
 TOP_RTL_COPY = $(addprefix $(TOP_SYNTH)/rtl/,$(notdir $(TOP_RTL)))
 $(eval $(call top_key,synth,$(TOP_RTL) $(wildcard $(SYNTH)) constraints/voq_top_func.sdc $(SLICE_LEF) $(SLICE_LIB_SS)))
 $(TOP_NETLIST): $(TOP_BUILD)/keys/synth.key | $(TOP_BUILD)/logs
 	rm -rf $(TOP_SYNTH)/rtl && mkdir -p $(TOP_SYNTH)/rtl && cp $(TOP_RTL) $(TOP_SYNTH)/rtl/
 	set -o pipefail; SYNTH_TOP=voq_top SYNTH_FILES="$(TOP_RTL_COPY)" SYNTH_SDC=constraints/voq_top_func.sdc \
 	  SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(TOP_THREADS) SYNTH_BLACKBOX=voq_slice \
+	  SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	  SYNTH_EXTRA_LIBS=$(SLICE_LIB_SS) SYNTH_EXTRA_LEFS=$(SLICE_LEF) \
 	  $(SYNTH_RUN) 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log
 
@@ -79,6 +87,23 @@ top-place: $(TOP_BUILD)/3_4_report.done
 top-congestion: $(TOP_BUILD)/3_3_place.odb
 	set -o pipefail; $(PNR_RUN) flow/top/congestion.tcl 2>&1 | tee $(TOP_BUILD)/logs/congestion.log
 
+# Clock tree, repair behind it, routing and fill, each stage with its DEF beside the database
+$(eval $(call top_stage,4_1_cts,cts,$(TOP_BUILD)/3_3_place.odb))
+$(eval $(call top_stage,4_2_repair,cts_repair,$(TOP_BUILD)/4_1_cts.odb))
+$(eval $(call top_stage,5_1_groute,groute,$(TOP_BUILD)/4_2_repair.odb))
+$(eval $(call top_stage,5_2_route,route,$(TOP_BUILD)/5_1_groute.odb))
+$(eval $(call top_stage,6_1_fill,fill,$(TOP_BUILD)/5_2_route.odb))
+
+top-cts: $(TOP_BUILD)/4_2_repair.odb
+top-groute: $(TOP_BUILD)/5_1_groute.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_1_fill.odb
+
+# GDS of the whole top, once the slice has its own
+SLICE_GDS ?= $(BUILD)/slice/final/voq_slice.gds
+top-gds: $(TOP_BUILD)/6_1_fill.odb
+	set -o pipefail; flow/top/gds.sh $(TOP_BUILD) $(SLICE_GDS) 2>&1 | tee $(TOP_BUILD)/logs/gds.log
+
 # Flat timing across both levels, one session for each corner and mode. Parasitics come in by
 # FLAT_TOP_SPEF and FLAT_SLICE_SPEF once both levels are routed, and FLAT_CLOCKS=propagated once
 # both have a clock tree; until then wires and clocks are ideal.
@@ -102,8 +127,10 @@ top-check: $(TOP_BUILD)/3_3_place.odb
 	done
 
 # Picture and the committed bump sources
-top-picture: $(TOP_BUILD)/3_3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/3_3_place.def PICTURE=$(TOP_BUILD)/place.png \
+# PICTURE_STAGE names any stage that writes a DEF, for example 5_2_route.
+PICTURE_STAGE ?= 3_3_place
+top-picture: $(TOP_BUILD)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def PICTURE=$(TOP_BUILD)/$(PICTURE_STAGE).png \
 	  openroad -exit -no_init flow/top/picture.tcl
 
 top-bumps: $(TOP_BUILD)/2_4_grid.odb

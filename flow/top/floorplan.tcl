@@ -17,15 +17,18 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 # The spine between the two slice rows is the only place for the top's own cells. Rows are kept
-# on the die's row grid, so the spine edges fall a little inside 157 and 207 um.
+# on the die's row grid and clear of the slice edges by 0.4 um. The rails of the outer rows carry
+# via stacks up to M7, and their M5 pads leave the router no room to reach the slices' M5 pins
+# when those rows touch the slices.
 set spine_low 157.0
 set spine_high 207.0
+set edge_clearance 0.4
 set block [ord::get_db_block]
-set spine_low_dbu [ord::microns_to_dbu $spine_low]
-set spine_high_dbu [ord::microns_to_dbu $spine_high]
+set rows_low [ord::microns_to_dbu [expr {$spine_low + $edge_clearance}]]
+set rows_high [ord::microns_to_dbu [expr {$spine_high - $edge_clearance}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $spine_low_dbu || [$box yMax] > $spine_high_dbu} {
+  if {[$box yMin] < $rows_low || [$box yMax] > $rows_high} {
     odb::dbRow_destroy $row
   }
 }

@@ -5,6 +5,9 @@ source flow/common/kit.tcl
 set build $::env(TOP_BUILD)
 set_thread_count $::env(TOP_THREADS)
 
+# The router's own options (clock tree, hold repair) come in by name from the tool layer.
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 proc load_lefs {} {
   global tech_lef cell_lefs
   read_lef $tech_lef
@@ -12,10 +15,19 @@ proc load_lefs {} {
   read_lef $::env(SLICE_LEF)
 }
 
+# Stages behind the clock tree also load the fast corner, so that hold is repaired where it binds.
 proc load_libs {} {
   global dont_use
-  foreach lib [cell_libs SS] { read_liberty $lib }
-  read_liberty $::env(SLICE_LIB_SS)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    define_corners SS FF
+    foreach corner {SS FF} {
+      foreach lib [cell_libs $corner] { read_liberty -corner $corner $lib }
+      read_liberty -corner $corner $::env(SLICE_LIB_$corner)
+    }
+  } else {
+    foreach lib [cell_libs SS] { read_liberty $lib }
+    read_liberty $::env(SLICE_LIB_SS)
+  }
   set_dont_use $dont_use
 }
 
@@ -43,8 +55,11 @@ proc read_sdc_strict {file} {
 
 # Functional constraints as signed off. Shift paths keep their hold checks with scan_en held at 0,
 # because the scan flops' SI arcs carry no condition on SE.
+# Behind the clock tree a stage sets ::clock_tree_built to 1 first, so that the port budgets count from
+# the mean arrival at the registers and the clocks are propagated.
 proc load_constraints {} {
   read_sdc_strict constraints/voq_top_func.sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
 proc load_parasitics {} {
@@ -244,7 +259,25 @@ proc open_stage {name} {
   load_parasitics
 }
 
-proc save_stage {name} {
+proc save_stage {name {def 0}} {
   global build
   write_db $build/$name.odb
+  if {$def} { write_def $build/$name.def }
+}
+
+# Setup and hold of a stage, its worst paths and a one-line summary
+proc report_stage {name} {
+  global build
+  set reports $build/reports
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${name}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+  set summary [format "stage %s  wns %.1f ps  tns %.1f ps  hold %.1f ps" $name \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $summary
+  set channel [open $reports/${name}_summary.txt w]
+  puts $channel $summary
+  close $channel
 }

@@ -70,6 +70,9 @@ if {$placed != $ports} {
   error "$ports ports, but only $placed have an edge"
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+# North and south pins stay off M7, whose power straps cross both edges of the channels, and every
+# pin is long enough to take its via inside the die.
+set_pin_length -hor_length 0.5 -ver_length 0.5
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
 
 save_stage 2_2_pins

@@ -1,0 +1,51 @@
+# Global route of the repaired top, then repair on the routed estimates; a route that overflows stops here
+
+set ::clock_tree_built 1
+source flow/top/load.tcl
+open_stage 4_2_repair
+
+# Global route
+# The spine is routed on M2 to M7 and M8/M9 carry power alone. Without -allow_congestion the router
+# stops when an edge is short of tracks, so detailed routing never starts on a congested layout.
+# Edges over the capacity left by the 0.25 adjustment that still have free tracks are let through.
+# The router gets its full fifty rounds, because it otherwise ends early once only such edges remain.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+report_stage groute_first
+
+# Repair on global routes
+# Routed estimates add close to 200 ps to the clock latency of the spine registers, so every path
+# whose clock branches part early pays more on-chip variation, and the long chain, ingress and port
+# wires slow down. Setup is repaired first and then hold. The hold cells, most of them on scan hops,
+# move the routes of their neighbours, so setup is repaired once more on the updated routes.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 20
+repair_hold 0
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage groute_hold
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage groute
+
+# Antennas
+# The kit's technology LEF states no antenna rules and the kit has no diode cell, so nothing can be
+# repaired here. The check stays so that a LEF with rules shows up as a failure.
+set antenna_nets [check_antennas -report_file $build/reports/groute_antenna.rpt]
+if {$antenna_nets > 0} { error "$antenna_nets nets break an antenna rule and the kit has no diode" }
+
+global_connect
+check_supplies
+save_stage 5_1_groute 1
