@@ -9,17 +9,17 @@ SLICE_COMMON := flow/common/kit.tcl flow/common/views.tcl flow/common/slice.tcl 
 # made while the flow runs cannot put two versions against each other.
 SLICE_RTL_COPY := $(addprefix $(SLICE_DIR)/synth/rtl/,$(notdir $(SLICE_RTL)))
 
-.PHONY: slice slice-synth slice-floorplan slice-place slice-abstract slice-eqcheck slice-check slice-pictures FORCE
+.PHONY: slice slice-synth slice-floorplan slice-place slice-abstract slice-equivalence slice-check slice-pictures FORCE
 .PHONY: slice-cts slice-global-route slice-route slice-gds slice-views slice-routed-timing slice-final-equivalence slice-backend
 .DELETE_ON_ERROR:
 FORCE:
 
-slice: slice-place slice-abstract slice-eqcheck slice-check
+slice: slice-place slice-abstract slice-equivalence slice-check
 slice-synth: $(SLICE_DIR)/synth/voq_slice.v
 slice-floorplan: $(SLICE_DIR)/3_taps.odb
 slice-place: $(SLICE_DIR)/reports/func/timing.txt $(SLICE_DIR)/reports/shift/timing.txt
 slice-abstract: $(SLICE_DIR)/abstract/voq_slice.lef $(SLICE_DIR)/abstract/voq_slice_SS.lib $(SLICE_DIR)/abstract/voq_slice_TT.lib $(SLICE_DIR)/abstract/voq_slice_FF.lib
-slice-eqcheck: $(SLICE_DIR)/equivalence/passed
+slice-equivalence: $(SLICE_DIR)/equivalence/passed
 slice-check: $(SLICE_DIR)/reports/check_floorplan.txt
 slice-pictures: $(SLICE_DIR)/reports/floorplan.png $(SLICE_DIR)/reports/place.png
 slice-cts: $(SLICE_DIR)/7_cts.odb

@@ -82,7 +82,7 @@ standard-cell area without macros and taps.
      - 
      - 
      - slice-scan-chain-domains.rst (chain 3 crossed clocks without a latch, fixed)
-   * - eqcheck runs 1 to 8
+   * - equivalence runs 1 to 8
      - slice
      - scan stitch
      - 

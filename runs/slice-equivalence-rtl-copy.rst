@@ -1,7 +1,7 @@
 Slice equivalence against a moving RTL
 ======================================
 
-``make slice-eqcheck`` proves the stitched netlist (``build/slice/6_scan_stitch.v``) equal to
+``make slice-equivalence`` proves the stitched netlist (``build/slice/6_scan_stitch.v``) equal to
 the RTL with ``scan_en`` held at 0 and ``scan_out`` taken off both sides. Two of the first eight
 runs found a difference while the others passed on the same flow.
 

@@ -38,7 +38,7 @@ signoff_step() {
 step top_function signoff_step top_function signoff/voq_top.toml --only lock,design,bench,mutants --out "$out/top_function"
 step slice_function signoff_step slice_function signoff/voq_slice.toml --only lock,design,bench --out "$out/slice_function"
 step slice_flow make slice-place
-step slice_eqcheck make slice-eqcheck
+step slice_equivalence make slice-equivalence
 step slice_floorplan make slice-check
 step slice_early signoff_step slice_early signoff/voq_slice.toml --early build/slice/6_scan_stitch.def --out "$out/slice_early"
 step top_synthesis make slice-abstract top-synth
