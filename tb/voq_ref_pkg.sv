@@ -76,10 +76,16 @@ package voq_ref_pkg;
     return x;
   endfunction
 
+  // Descriptor: hashed top bits, stream, sequence number and a check field. The top bits keep every
+  // descriptor bit toggling, since the stream field alone leaves them at 0.
   function automatic logic [63:0] cell_desc(int code, int unsigned seq);
     logic [31:0] check;
     check = mix(32'(code), seq);
-    return {16'(code), seq, check[15:0]};
+    return {check[31:26], 10'(code), seq, check[15:0]};
+  endfunction
+
+  function automatic int desc_code(logic [63:0] desc);
+    return int'(desc[57:48]);
   endfunction
 
   function automatic logic [511:0] cell_data(int code, int unsigned seq);
@@ -257,8 +263,8 @@ package voq_ref_pkg;
       cell_t head;
       longint latency;
       seq = desc[47:16];
-      if (desc[63:48] != 16'(code)) begin
-        error($sformatf("cycle %0d: out_stream 0x%0h carries a descriptor of stream 0x%0h", cycle, code, desc[63:48]));
+      if (desc_code(desc) != code) begin
+        error($sformatf("cycle %0d: out_stream 0x%0h carries a descriptor of stream 0x%0h", cycle, code, desc_code(desc)));
         return -1;
       end
       if (desc != cell_desc(code, seq) || data != cell_data(code, seq)) begin

@@ -655,6 +655,7 @@ module voq_tb;
   // ---------------------------------------------------------------- workload
   task automatic test_workload();
     int slices[4] = '{0, 3, 4, 7};
+    longint start_counts[SLICES];
     longint worst;
     real gbps;
     watchdog_cycles = 16000;
@@ -685,27 +686,72 @@ module voq_tb;
       for (int stream = 0; stream < 4; stream++)
         sender.set_backlog(code_of(slice, stream), -1);
     step(400);
+    slice_counts(start_counts);
     measure(2000, -1, gbps);
     $display("FIGURE egress_gbps %.1f", gbps);
     if (gbps < 504.0)
       error($sformatf("egress %.1f Gb/s with every slice backlogged, below 504", gbps));
+    check_slice_shares(start_counts, '{0, 1, 2, 3, 4, 5, 6, 7});
+
+    // With one slice idle the other seven still share the egress evenly
+    for (int stream = 0; stream < 4; stream++)
+      sender.set_backlog(code_of(4, stream), 0);
+    step(200);
+    slice_counts(start_counts);
+    step(1000);
+    check_slice_shares(start_counts, '{0, 1, 2, 3, 5, 6, 7});
     drain_and_check();
   endtask
+
+  function automatic void slice_counts(output longint counts[SLICES]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      counts[slice] = 0;
+      for (int stream = 0; stream < STREAMS; stream++)
+        counts[slice] += board.delivered[code_of(slice, stream)];
+    end
+  endfunction
+
+  function automatic void check_slice_shares(longint start_counts[SLICES], int busy[]);
+    longint after[SLICES];
+    longint total;
+    real share;
+    slice_counts(after);
+    total = 0;
+    foreach (busy[index])
+      total += after[busy[index]] - start_counts[busy[index]];
+    foreach (busy[index]) begin
+      share = real'(after[busy[index]] - start_counts[busy[index]]) / real'(total);
+      $display("RESULT slice %0d share %.3f of %0d cells", busy[index], share, total);
+      if (share < 1.0 / busy.size() - 0.025 || share > 1.0 / busy.size() + 0.025)
+        error($sformatf("slice %0d got %.3f of the egress, expected %.3f", busy[index], share, 1.0 / busy.size()));
+    end
+  endfunction
 
   // ---------------------------------------------------------------- single_stream
   task automatic test_single_stream();
     int code;
     real gbps;
-    watchdog_cycles = 12000;
+    real worst;
+    watchdog_cycles = 16000;
     power_on();
     wait_advertised(1);
-    code = code_of(6, 17);
-    sender.set_backlog(code, -1);
-    step(300);
-    measure(1500, code, gbps);
-    $display("RESULT single_stream_gbps %.1f", gbps);
-    if (gbps < 504.0)
-      error($sformatf("one stream alone reaches %.1f Gb/s, below 504", gbps));
+
+    // One slice at a time, long enough for both banks to reuse freed cell numbers before the window
+    worst = 1000.0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      code = code_of(slice, 17);
+      sender.set_backlog(code, -1);
+      step(700);
+      measure(400, code, gbps);
+      $display("single_stream: slice %0d %.1f Gb/s", slice, gbps);
+      if (gbps < 504.0)
+        error($sformatf("one stream alone in slice %0d reaches %.1f Gb/s, below 504", slice, gbps));
+      if (gbps < worst)
+        worst = gbps;
+      sender.set_backlog(code, 0);
+      wait_stream(code);
+    end
+    $display("RESULT single_stream_gbps %.1f", worst);
     drain_and_check();
   endtask
 
@@ -775,6 +821,36 @@ module voq_tb;
     if (!run_longest.exists(codes[0]) || run_longest[codes[0]] != 4)
       error($sformatf("stream 0x%0h at quantum 4 served turns of up to %0d cells", codes[0],
                       run_longest.exists(codes[0]) ? run_longest[codes[0]] : 0));
+    record_codes.delete();
+    record_seqs.delete();
+
+    // At line rate the credit port sets each stream's rate, and equal quanta still give equal shares
+    foreach (codes[index])
+      sender.set_backlog(codes[index], 0);
+    ready_mode = READY_HIGH;
+    wait_idle();
+    for (int stream = STREAMS - 8; stream < STREAMS; stream++)
+      sender.set_backlog(code_of(1, stream), -1);
+    step(400);
+    served.delete();
+    run_longest.delete();
+    record_slice = 1;
+    record_on = 1;
+    step(1500);
+    record_on = 0;
+    total = 0;
+    for (int stream = STREAMS - 8; stream < STREAMS; stream++)
+      total += served.exists(code_of(1, stream)) ? served[code_of(1, stream)] : 0;
+    for (int stream = STREAMS - 8; stream < STREAMS; stream++) begin
+      int count;
+      count = served.exists(code_of(1, stream)) ? served[code_of(1, stream)] : 0;
+      share = total > 0 ? real'(count) / real'(total) : 0.0;
+      $display("RESULT drr stream 0x%0h at line rate: %0d of %0d cells (%.3f)", code_of(1, stream), count, total, share);
+      if (share < 0.125 - 0.03 || share > 0.125 + 0.03)
+        error($sformatf("DRR share of stream 0x%0h at line rate is %.3f, expected 0.125", code_of(1, stream), share));
+    end
+    if (total < 1400)
+      error($sformatf("only %0d cells left slice 1 at line rate", total));
     record_codes.delete();
     record_seqs.delete();
     drain_and_check();
@@ -1058,12 +1134,184 @@ module voq_tb;
     wait_stream(code);
   endtask
 
+  // Wait for the sender's timed launches to go out
+  task automatic wait_direct(int limit);
+    int waited;
+    waited = 0;
+    while (sender.direct.size() > 0 && waited < limit) begin
+      step(8);
+      waited += 8;
+    end
+    if (sender.direct.size() > 0)
+      error($sformatf("%0d timed cells still waiting for credits", sender.direct.size()));
+  endtask
+
+  function automatic void expect_outstanding(int codes[$], int count, string when);
+    int wrong;
+    wrong = 0;
+    foreach (codes[index]) begin
+      if (board.outstanding[codes[index]] != count) begin
+        wrong++;
+        if (wrong <= 8)
+          error($sformatf("stream 0x%0h has %0d cells queued %s, expected %0d", codes[index], board.outstanding[codes[index]], when, count));
+      end
+    end
+  endfunction
+
+  function automatic void expect_credits(int codes[$], int count, string when);
+    int wrong;
+    wrong = 0;
+    foreach (codes[index]) begin
+      if (sender.credits[codes[index]] != count) begin
+        wrong++;
+        if (wrong <= 8)
+          error($sformatf("stream 0x%0h holds %0d credits %s, expected %0d", codes[index], sender.credits[codes[index]], when, count));
+      end
+    end
+  endfunction
+
+  // The credit port carries one credit a cycle for the whole block, so a credit for every stream
+  // takes as many cycles as there are streams
+  task automatic wait_credits(int codes[$], int count, string when);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      step(16);
+      waited += 16;
+      done = 1;
+      foreach (codes[index])
+        if (sender.credits[codes[index]] != count)
+          done = 0;
+    end while (!done && waited < RESERVE * codes.size() + 400);
+    expect_credits(codes, count, when);
+  endtask
+
+  // FAULT, FLUSH and RESUME on every stream of every slice, one stream number at a time across the
+  // slices. Each stream starts at its reserve, so a credit return is refused, and every cell it sends
+  // under FAULT gets no lent credit.
+  task automatic events_every_stream();
+    int codes[$];
+    longint returned;
+    for (int stream = 0; stream < STREAMS; stream++)
+      for (int slice = 0; slice < SLICES; slice++)
+        codes.push_back(code_of(slice, stream));
+
+    // Faults and refused returns
+    returned = sender.returned_total;
+    foreach (codes[index]) begin
+      send_event(codes[index], FAULT);
+      sender.forced_returns.push_back(codes[index]);
+    end
+    step(codes.size() + 10);
+
+    // Four cells each, held by the fault
+    repeat (RESERVE)
+      foreach (codes[index])
+        sender.direct.push_back(codes[index]);
+    wait_direct(RESERVE * codes.size() + 200);
+    step(40);
+    expect_outstanding(codes, RESERVE, "under FAULT");
+    expect_credits(codes, 0, "after sending its reserve under FAULT");
+
+    // With the reserve used up, one more cell on every stream is refused
+    foreach (codes[index])
+      sender.forced.push_back(codes[index]);
+    step(codes.size() + 20);
+
+    // FLUSH drops them all and gives the reserve back
+    foreach (codes[index])
+      send_event(codes[index], FLUSH);
+    step(codes.size() + 100);
+    expect_outstanding(codes, 0, "after FLUSH");
+    wait_credits(codes, RESERVE, "after FLUSH of its faulted cells");
+
+    // Four more cells, released one stream at a time by RESUME
+    repeat (RESERVE)
+      foreach (codes[index])
+        sender.direct.push_back(codes[index]);
+    wait_direct(RESERVE * codes.size() + 200);
+    step(40);
+    expect_outstanding(codes, RESERVE, "under FAULT after the FLUSH");
+    for (int slice = 0; slice < SLICES; slice++)
+      resume_slice(slice);
+    wait_idle(2000);
+    wait_credits(codes, RESERVE, "after RESUME");
+    if (sender.returned_total != returned)
+      error($sformatf("%0d credits above the reserve reached faulted streams", sender.returned_total - returned));
+    check_status_all();
+    clear_status_all();
+  endtask
+
+  // RESUME every stream of one slice, one a cycle, so that the slice serves all its streams alone at
+  // line rate. With quantum 1 a resumed stream gets a turn within one round of the others.
+  task automatic resume_slice(int slice);
+    longint resumed[STREAMS];
+    longint last[STREAMS];
+    longint seen[STREAMS];
+    longint start;
+    longint worst_first;
+    longint worst_gap;
+    int code;
+    int waited;
+    bit busy;
+    start = cycle + 1;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      code = code_of(slice, stream);
+      send_event(code, RESUME);
+      resumed[stream] = start + stream;
+      last[stream] = -1;
+      seen[stream] = board.delivered[code];
+    end
+    worst_first = 0;
+    worst_gap = 0;
+    waited = 0;
+    do begin
+      step(1);
+      waited++;
+      busy = 0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        code = code_of(slice, stream);
+        if (board.delivered[code] != seen[stream]) begin
+          seen[stream] = board.delivered[code];
+          if (last[stream] < 0) begin
+            if (cycle - resumed[stream] > worst_first)
+              worst_first = cycle - resumed[stream];
+          end else if (cycle - last[stream] > worst_gap)
+            worst_gap = cycle - last[stream];
+          last[stream] = cycle;
+        end
+        if (board.outstanding[code] != 0)
+          busy = 1;
+      end
+    end while (busy && waited < 2000);
+    $display("RESULT resume slice %0d: first cell %0d cycles after RESUME, gap %0d cycles", slice, worst_first, worst_gap);
+    if (busy)
+      error($sformatf("slice %0d: cells still queued 2000 cycles after every stream was resumed", slice));
+    if (worst_first > STREAMS + IDLE_LATENCY_MAX)
+      error($sformatf("slice %0d: a resumed stream waited %0d cycles for its first cell", slice, worst_first));
+    // Two cycles of slack cover a payload read that waits on a bank write
+    if (worst_gap > STREAMS + 2)
+      error($sformatf("slice %0d: %0d cycles between two cells of one stream, more than one DRR round", slice, worst_gap));
+  endtask
+
   task automatic test_events();
     int slice;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 36000;
     slice = 1;
     power_on();
     wait_advertised(1);
+
+    // rst_n in mid-traffic, while every stream holds credits
+    for (int slice_index = 0; slice_index < SLICES; slice_index++)
+      sender.set_backlog(code_of(slice_index, 2 * slice_index), -1);
+    step(200);
+    assert_rst_n();
+    repeat (8) @(posedge clk);
+    release_rst_n();
+    sender.stop_all();
+    wait_advertised(1);
+    events_every_stream();
     events_empty(code_of(slice, 1));
     events_one_cell(code_of(slice, 2));
     events_many(code_of(slice, 3));
@@ -1104,7 +1352,7 @@ module voq_tb;
     int unsigned first_a;
     int unsigned first_b;
     int unsigned first_c;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 14000;
     slice = 5;
     a = code_of(slice, 3);
     b = code_of(slice, 7);
@@ -1176,7 +1424,28 @@ module voq_tb;
       error("A, B, A with a queue: cells left behind");
     record_codes.delete();
     record_seqs.delete();
+
+    // The drop lane takes the head of a stream served at the last edge from the word, and of one
+    // served at the edge before from its copy. A FLUSH of one of two streams that DRR serves in turn
+    // meets either case, depending on the cycle, so each slice gets three offsets.
+    for (int slice_index = 0; slice_index < SLICES; slice_index++)
+      for (int offset = 0; offset < 3; offset++)
+        flush_while_served(code_of(slice_index, 20 + slice_index), code_of(slice_index, 22 + slice_index), offset);
     drain_and_check();
+  endtask
+
+  task automatic flush_while_served(int a, int b, int offset);
+    sender.set_backlog(a, -1);
+    sender.set_backlog(b, -1);
+    step(100 + offset);
+    send_event(a, FLUSH);
+    step(20);
+    sender.set_backlog(a, 0);
+    sender.set_backlog(b, 0);
+    wait_stream(a, 300);
+    wait_stream(b, 300);
+    if (board.outstanding[a] != 0 || board.outstanding[b] != 0)
+      error($sformatf("streams 0x%0h and 0x%0h: cells left behind after a FLUSH while served", a, b));
   endtask
 
   // ---------------------------------------------------------------- credit_return
@@ -1271,6 +1540,11 @@ module voq_tb;
     repeat (3) @(posedge clk);
     release_rst_n();
     repeat (8) @(negedge clk);
+
+    // Credits held before the reset are gone, so a cell in any slice is refused before the advertisement
+    for (int slice = 0; slice < SLICES; slice++)
+      sender.forced.push_back(code_of(slice, stream + 1));
+    repeat (SLICES + 2) @(negedge clk);
   endtask
 
   // ring_rst_n low from now for at least the minimum, released on a falling ring_clk edge
@@ -1339,6 +1613,42 @@ module voq_tb;
     end
     current = data;
     quantum_expect[3][12] = data;
+  endtask
+
+  // A write that reaches the ring node of a slice at the given ring_clk edge after rst_n rises. The
+  // node has then seen rst_n high for one edge fewer, and needs two before it takes an access. A
+  // frame posted at a rising ring_clk edge enters the south-edge register at the next one and reaches
+  // the node of slice k after k + 1 more. rst_n rises just after a ring_clk edge.
+  task automatic ring_after_rst_n(int slice, int arrival);
+    int id;
+    int lead;
+    logic [7:0] value;
+    result_t result;
+    value = 8'(8'h40 + slice * 4 + arrival);
+    while (!ring.idle())
+      @(posedge ring_clk);
+    assert_rst_n();
+    repeat (3) @(posedge ring_clk);
+    lead = slice + 2 - arrival;
+    if (lead >= 0) begin
+      id = ring.post(slice, WRITE, 8'd11, value);
+      repeat (lead) @(posedge ring_clk);
+      release_rst_n();
+    end else begin
+      release_rst_n();
+      repeat (-lead) @(posedge ring_clk);
+      id = ring.post(slice, WRITE, 8'd11, value);
+    end
+    ring.wait_result(id, result);
+    if (result.lost)
+      error($sformatf("ring write to slice %0d at edge %0d after rst_n was lost", slice, arrival));
+    else if (arrival < 3 && result.ack !== 1'b0)
+      error($sformatf("slice %0d took a ring write %0d ring_clk edges after rst_n rose", slice, arrival));
+    else if (arrival >= 3 && result.ack !== 1'b1)
+      error($sformatf("slice %0d refused a ring write %0d ring_clk edges after rst_n rose", slice, arrival));
+    if (!result.lost && result.ack === 1'b1)
+      mirror_write(slice, 8'd11, value);
+    step(20);
   endtask
 
   task automatic test_resets();
@@ -1432,6 +1742,12 @@ module voq_tb;
     for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++)
       handshake_case(1, offset, current);
 
+    // Ring frames reaching a slice at the second and third ring_clk edge after rst_n rises
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int arrival = 2; arrival <= 3; arrival++)
+        ring_after_rst_n(slice, arrival);
+    ring_check(SLICES - 1, 8'd11, quantum_expect[SLICES - 1][11]);
+
     // Traffic again after a full advertisement
     clear_status_all();
     start_traffic();
@@ -1449,7 +1765,7 @@ module voq_tb;
     result_t result;
     int dry;
     int unknown;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     power_on();
 
     // Read-only and reset values
@@ -1458,16 +1774,13 @@ module voq_tb;
     ring_check_all(8'h00);
     ring_check_all(8'(STREAMS - 1));
 
-    // Every quantum of slice 6 and a spread of them in the other slices. Frames to one slice are
-    // at least three frames apart, with frames that address no slice as filler, so that each
-    // handshake has ended before the next frame for its slice arrives.
+    // Every quantum of every slice. Frames to one slice are eight frames apart, so each handshake has
+    // ended before the next frame for its slice arrives.
     for (int stream = 0; stream < STREAMS; stream++) begin
-      targets.push_back(6);
-      addresses.push_back(stream);
-      targets.push_back(stream % 7 == 6 ? 7 : stream % 7);
-      addresses.push_back((stream * 7 + 3) % STREAMS);
-      targets.push_back(-1);
-      addresses.push_back(0);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        targets.push_back(slice);
+        addresses.push_back(stream);
+      end
     end
     foreach (targets[index])
       ids.push_back(ring.post(targets[index] < 0 ? 15 : targets[index], targets[index] < 0 ? COLLECT : WRITE,
@@ -1588,8 +1901,24 @@ module voq_tb;
     repeat (10) @(posedge ring_clk);
     ring_check(4, 8'd21, quantum_expect[4][21]);
 
-    // Status bits
+    // Every stream alone in its slice with the quantum written above, two cells held by a FAULT and
+    // released by RESUME. A turn longer than the queue ends when the stream empties.
     wait_advertised(0);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int slice = 0; slice < SLICES; slice++)
+        send_event(code_of(slice, stream), FAULT);
+      step(2);
+      repeat (2)
+        for (int slice = 0; slice < SLICES; slice++)
+          sender.direct.push_back(code_of(slice, stream));
+      step(2 * SLICES + 16);
+      for (int slice = 0; slice < SLICES; slice++)
+        send_event(code_of(slice, stream), RESUME);
+      step(SLICES);
+    end
+    wait_idle(400);
+
+    // Status bits
     dry = code_of(2, 40);
     send_event(dry, FAULT);
     step(4);
