@@ -76,3 +76,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Clock-domain crossings of the ring node (doc/plan.rst, Control ring)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_node.ack"]
+reason = "four-phase request and acknowledge of a register access, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.addr_hold", "u_ring_node.wdata_hold", "u_ring_node.cmd_write"]
+reason = "address, data and command are held in ring_clk flops while the request is high and are taken in clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.rdata_hold"]
+reason = "read data is held in clk flops until the acknowledge falls and is taken in ring_clk only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of the domain it resets; the ring side watches rst_n through a synchronizer of its own"

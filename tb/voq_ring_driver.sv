@@ -213,8 +213,11 @@ module voq_ring_driver
         error($sformatf("ring cycle %0d: idle byte 0x%02h came out as 0x%02h (sof %b)", now, driven_data[slot], ring_out_data, ring_out_sof));
     end
 
-    // Frames
-    if (ring_out_sof === 1'b1) begin
+    // Frames, read only once the ring has been out of reset for its hold time, since its
+    // registers hold anything (a random start in gate-level runs) until reset acts
+    if (!(ring_rst_n && released && high_edges > RING_RESET_HOLD)) begin
+      seen_length = 0;
+    end else if (ring_out_sof === 1'b1) begin
       if (seen_length > 0)
         close_frame();
       seen[0] = ring_out_data;
