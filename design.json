@@ -99,8 +99,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/voq_top_func.sdc",
-      "constraints/voq_top_shift.sdc"
+      "constraints/voq_top_func.sdc"
     ]
   },
   "goal": {

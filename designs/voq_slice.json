@@ -99,8 +99,7 @@
   "flow": {
     "config": "flow/slice.mk",
     "sdc": [
-      "constraints/voq_slice_func.sdc",
-      "constraints/voq_slice_shift.sdc"
+      "constraints/voq_slice_func.sdc"
     ]
   },
   "goal": {

@@ -41,8 +41,8 @@ step slice_flow make slice-place
 step slice_equivalence make slice-equivalence
 step slice_floorplan make slice-check
 step slice_early signoff_step slice_early signoff/voq_slice.toml --early build/slice/6_scan_stitch.def --out "$out/slice_early"
-step top_synthesis make slice-abstract top-synth
-step top_early signoff_step top_early signoff/voq_top.toml -D slice_views=build/slice/abstract --early build/top/synth/voq_top.v --out "$out/top_early"
+step top_placement make slice-abstract top-place
+step top_early signoff_step top_early signoff/voq_top.toml -D slice_views=build/slice/abstract --early build/top/3_3_place.def --out "$out/top_early"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
