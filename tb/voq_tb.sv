@@ -28,11 +28,16 @@ module voq_tb;
     forever #2.5 ring_clk = ~ring_clk;
   end
 
+  // Both resets fall just after time 0, so that the asynchronous clear of every reset
+  // synchronizer sees an edge whatever state a gate-level run starts from
   initial begin
     cycle = 0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    sender_rst_n = 1'b0;
+    #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    sender_rst_n = 1'b0;
   end
 
   always @(posedge clk)
