@@ -5,6 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 
 -include tools/tools.mk
+-include scripts/checks.mk
 -include flow/slice.mk
 -include flow/top.mk
 -include model/model.mk

@@ -1,0 +1,74 @@
+# Project checks on the finished layouts
+
+# These targets read the layouts but never name them as prerequisites, because the layout stages
+# rerun on any change of content. A missing input stops the target with an error.
+
+CHECKS_DIR := $(BUILD)/own_checks
+CHECKS_THREADS := 3
+
+CHECK_SLICE_FINAL := $(BUILD)/slice/final
+CHECK_SLICE_VIEWS := $(BUILD)/slice/views
+CHECK_TOP_FINAL := $(BUILD)/top/final
+
+define checks_need
+	@for file in $1; do [ -s $$file ] || { echo "missing $$file: build the layouts first"; exit 1; }; done
+	@mkdir -p $(CHECKS_DIR)
+endef
+
+.PHONY: check-targets check-clock-slew scan-shift four-state own-checks
+
+own-checks: check-targets check-clock-slew scan-shift four-state
+
+# Utilization, channels, SLVT share and routing layers of both levels
+check-targets:
+	$(call checks_need,$(CHECK_SLICE_FINAL)/voq_slice.def $(BUILD)/slice/3_taps.def $(CHECK_TOP_FINAL)/voq_top.def $(CHECK_SLICE_VIEWS)/voq_slice.lef)
+	@CHECK_SLICE_DEF=$(CHECK_SLICE_FINAL)/voq_slice.def CHECK_SLICE_START_DEF=$(BUILD)/slice/3_taps.def \
+	  CHECK_TOP_DEF=$(CHECK_TOP_FINAL)/voq_top.def CHECK_SLICE_LEF=$(CHECK_SLICE_VIEWS)/voq_slice.lef \
+	  CHECK_REPORT=$(CHECKS_DIR)/check_targets.txt \
+	  $(PNR) scripts/check_targets.tcl > $(CHECKS_DIR)/check_targets.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/check_targets.txt; \
+	  [ $$status -eq 0 ] || { grep -E '^(Error|check_targets)' $(CHECKS_DIR)/check_targets.log; exit 1; }
+
+# Clock tree slew of the routed slice and top, one session for each level and corner
+CLOCK_SLEW_CORNERS := SS TT FF
+CLOCK_SLEW_RUNS := $(foreach corner,$(CLOCK_SLEW_CORNERS),voq_slice_$(corner) voq_top_$(corner))
+
+check-clock-slew:
+	$(call checks_need,$(CHECK_SLICE_FINAL)/voq_slice.odb $(CHECK_TOP_FINAL)/voq_top.def $(CHECK_TOP_FINAL)/voq_top.spef \
+	  $(foreach corner,$(CLOCK_SLEW_CORNERS),$(CHECK_SLICE_VIEWS)/voq_slice_$(corner).spef $(CHECK_SLICE_VIEWS)/voq_slice_$(corner).lib))
+	@mkdir -p $(CHECKS_DIR)/clock_slew && rm -f $(CHECKS_DIR)/clock_slew/*.txt
+	@failed=0; for corner in $(CLOCK_SLEW_CORNERS); do \
+	  SLEW_LEVEL=voq_slice SLEW_CORNER=$$corner SLEW_OUT=$(CHECKS_DIR)/clock_slew SLEW_THREADS=$(CHECKS_THREADS) \
+	    SLEW_DB=$(CHECK_SLICE_FINAL)/voq_slice.odb SLEW_SPEF=$(CHECK_SLICE_VIEWS)/voq_slice_$$corner.spef \
+	    $(PNR) scripts/clock_slew.tcl > $(CHECKS_DIR)/clock_slew/voq_slice_$$corner.log 2>&1 || failed=1; \
+	  SLEW_LEVEL=voq_top SLEW_CORNER=$$corner SLEW_OUT=$(CHECKS_DIR)/clock_slew SLEW_THREADS=$(CHECKS_THREADS) \
+	    SLEW_DEF=$(CHECK_TOP_FINAL)/voq_top.def SLEW_SPEF=$(CHECK_TOP_FINAL)/voq_top.spef \
+	    SLEW_SLICE_LEF=$(CHECK_SLICE_VIEWS)/voq_slice.lef SLEW_SLICE_LIB=$(CHECK_SLICE_VIEWS)/voq_slice_$$corner.lib \
+	    $(PNR) scripts/clock_slew.tcl > $(CHECKS_DIR)/clock_slew/voq_top_$$corner.log 2>&1 || failed=1; \
+	done; \
+	for run in $(CLOCK_SLEW_RUNS); do \
+	  grep -E '^(pass|FAIL)' $(CHECKS_DIR)/clock_slew/$$run.txt 2>/dev/null || { echo "FAIL  $$run did not finish"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Scan shift through every chain of the routed slice, then of the top with its eight slices.
+# The top chain k runs through its own flops and the four chains of slice k.
+SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
+SLICE_CHAINS := $(BUILD)/slice/reports/scan_chains.txt
+TOP_STITCH_LOG := $(BUILD)/top/logs/3_2_stitch.log
+
+scan-shift:
+	$(call checks_need,$(CHECK_SLICE_FINAL)/voq_slice.v $(CHECK_TOP_FINAL)/voq_top.v $(SLICE_CHAINS) $(TOP_STITCH_LOG))
+	@mkdir -p $(SCAN_SHIFT_DIR)/voq_top
+	@slice_flops=$$(awk '$$1 == "chain" && $$3 == "length" { total += $$4 } END { print total }' $(SLICE_CHAINS)); \
+	  awk -v slice=$$slice_flops '/^chain [0-9]+: [0-9]+ top flops/ { print "chain", $$2 + 0, "length", $$3 + slice }' \
+	  $(TOP_STITCH_LOG) > $(SCAN_SHIFT_DIR)/voq_top/chains.txt
+	SCAN_SHIFT_THREADS=$(CHECKS_THREADS) scripts/scan_shift/run.sh voq_slice $(SCAN_SHIFT_DIR)/voq_slice \
+	  $(CHECK_SLICE_FINAL)/voq_slice.v $(SLICE_CHAINS)
+	SCAN_SHIFT_THREADS=$(CHECKS_THREADS) scripts/scan_shift/run.sh voq_top $(SCAN_SHIFT_DIR)/voq_top \
+	  $(CHECK_TOP_FINAL)/voq_top.v $(CHECK_SLICE_FINAL)/voq_slice.v $(SCAN_SHIFT_DIR)/voq_top/chains.txt
+
+# No control output of voq_top unknown after reset, RTL in four states
+four-state:
+	@mkdir -p $(CHECKS_DIR)
+	tools/four_state.sh scripts/four_state/four_state.f four_state_tb $(CHECKS_DIR)/four_state
