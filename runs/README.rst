@@ -132,3 +132,53 @@ standard-cell area without macros and taps.
      - not run
      - 5,779
      - top-column-or.rst
+   * - R2, first routed slice, 48 streams
+     - slice
+     - detailed route, GDS
+     - +54.1 (flow)
+     - 0
+     - +1.2 (FF)
+     - 0 over real capacity
+     - 0
+     - 6,086
+     - slice-route.rst, slice-clock-tree.rst
+   * - R4, macro clock wires on M4 to M6
+     - slice
+     - GDS and views
+     - +44.8 (sign-off slack)
+     - 0
+     - +0.2 (FF, sign-off)
+     - 0 over real capacity
+     - 0
+     - 6,235
+     - slice-signoff-timing.rst
+   * - T4, first routed top on routed slice views
+     - top
+     - detailed route, GDS
+     - +46.1 (sign-off slack)
+     - 0
+     - -12.1 (FF, 125 scan hops)
+     - 0 short of tracks
+     - 0
+     - 7,019
+     - top-final-layout.rst, top-clock-tree.rst, top-route-edges.rst
+   * - W1, whole sign-off of the slice (R4)
+     - slice
+     - sign-off
+     - +44.8
+     - 0
+     - +0.2 (FF)
+     - 
+     - 18 (V1.S.3)
+     - 6,235
+     - slice-signoff-whole-1.rst (23 checks pass; IR 4.65%)
+   * - W1, whole sign-off of the top (T4)
+     - top
+     - sign-off
+     - +46.1
+     - 0
+     - -12.1 (FF)
+     - 
+     - not read yet
+     - 7,019
+     - top-signoff-whole-1.rst

@@ -33,7 +33,7 @@ declared. The figures come from the runs named in the table, built from the sour
 | Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | testbench `test=workload` |
 | Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | testbench `test=workload` |
 | Dequeue loop slack kept for the parity ECO | >= 150 ps | +323.9 ps | routed slice R4, SS |
-| Slice starting utilization | 56% | 56% at the floorplan, 63.5% placed, 65.7% routed | slice R4 |
+| Slice starting utilization | 56% | 60.6% at the floorplan (open), 63.5% placed, 65.6% routed | check-targets, slice R4 |
 | Channels between slices | <= 12 um | 10 um | top floorplan |
 | Layers | slice to M6, top to M7, M8 and M9 power only | as set in the flow; the sign-off routing check has not run | |
 | SLVT share of cells | <= 35% per level | slice 7.2%, top 12.3% | routed slice R4, top T4 |
@@ -51,9 +51,11 @@ are estimates.
 Closed: the specification and interface (doc/), the review table, the Murphi models (`make
 model`), full-size RTL of both levels with `STREAMS` set from trial synthesis, the self-checking
 testbench with its twelve runs, constraints by mode for both levels, the flow of both levels from
-synthesis to GDS, and CI. Open: every row marked open above, the scan shift simulation and the
-four-state reset simulation of our own, the clock-tree slew measurement by our own script, and the
-parity ECO. Open items of the sign-off are listed in [signoff/pending](signoff/pending).
+synthesis to GDS, and CI. Our own checks (`make check-targets check-clock-slew scan-shift four-state`)
+pass for the scan shift through all 4 slice chains and 8 top chains, the four-state reset run, the
+channels, SLVT share and routing layers. Open: every row marked open above, the slice's starting
+utilization (60.6% against 56%), the top's inner clock-tree slew (139 ps at TT), flat timing on
+routed parasitics, RTL freeze and the parity ECO. Open items of the sign-off are listed in [signoff/pending](signoff/pending).
 
 ## Using it
 
