@@ -22,8 +22,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The design is not signed off. Both levels reach a routed database and a GDS. The whole sign-off
 run of the slice passed 23 checks and failed on crossings and gate-level simulation (both since
 mended and rerun alone), DRC, IR drop and the record; the items below stay open. RTL freeze has not been
-declared. The figures come from the runs named in the table, built from the sources of commit
-`COMMIT` (the run records in [runs/](runs/README.rst) give each run's details).
+declared. The figures come from the runs named in the table. The layouts and sign-off runs were built from
+the sources of commit `5278bcf`, and the testbench figures from those of commit `9765820`; the
+run records in [runs/](runs/README.rst) give each run's details.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
