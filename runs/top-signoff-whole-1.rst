@@ -25,6 +25,11 @@ Verdict lines read so far::
   FAIL  electrical   10 of 13 items passed
           fail slew/func/SS: 97 pins over; worst u_output_fifo.stored[3]$_SDFFE_PP0P_/SE 0.3566 ns (at most 0.32)
           fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 6.79 % (at most 2), 47.5 mV at u_slice6 (525.021, 83.876)
+          fail drop/VSS: 7.3919 % (at most 2), 51.7 mV at u_slice5 (315.021, 84.26)
+  PASS  routing      6 of 6 items passed
+  PASS  clocks       16 of 16 items passed
   FAIL  slack        38 of 42 items passed
           fail hold/func/FF: -0.012105 ns (at least 0), u_egress_chain.chain_data[34]$_DFF_P_/QN to
                u_output_fifo.out_data[127]$_DFF_P_/SI; 125 of 25129 endpoints miss
@@ -53,6 +58,10 @@ the final slice views reruns its whole flow. Open.
 region, ``ring_rst_n`` reaches logic without a port buffer, and 125 scan hops miss hold at FF by up
 to 12 ps, because hold repair behind the tree only pads endpoints that miss at that stage. All
 three need a repair step after detailed routing. Open.
+
+``ir``: the drop at the slices' supply pins reads 6.8% on VDD and 7.4% on VSS against the top's
+2%, with the bumps modelled as the specification states. The slices draw their power through their
+M6 straps only, and the M7 straps over them at 10.8 um are the narrow part. Open.
 
 Setup is met in both modes at every corner (worst +46.1 ps, from the ``--only slack,electrical``
 run ``top_timing`` on the same layout). Flat timing across both levels has not been run on routed
