@@ -38,7 +38,7 @@ run records in [runs/](runs/README.rst) give each run's details.
 | Channels between slices | <= 12 um | 10 um | top floorplan |
 | Layers | slice to M6, top to M7, M8 and M9 power only | as set in the flow; the sign-off routing check has not run | |
 | SLVT share of cells | <= 35% per level | slice 7.2%, top 12.3% | routed slice R4, top T4 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 4.65% VDD, 4.51% VSS (open); top not judged yet | whole sign-off run of the slice |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 4.65% VDD, 4.51% VSS; top 6.79% VDD, 7.39% VSS (both open) | whole sign-off runs |
 | Cells | slice about 25,000, top about 16,000 (estimates) | slice 29,949 synthesized at 48 streams, 39,802 routed; top 22,426 synthesized, 50,765 routed | slice-trial-synthesis, T4 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 97% and 90%; slice level passes too | sign-off mutants |
 | Line and branch coverage | 90% | 100% of lines, 99.7% of branches | sign-off coverage |
