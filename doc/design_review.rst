@@ -3,7 +3,9 @@ Laxfield-VOQ design review
 ===========================
 
 The plan was reviewed by working concrete cases through it, and a second
-review of the plan followed once the first fixes were in. The two Murphi
+review of the plan followed once the first fixes were in. The taller slice
+outline (200 x 162.8 um in place of 200 x 152 um, after trial synthesis)
+was reviewed on its own (rows F1 to F5). The two Murphi
 models then checked the credit protocol and the slice pipeline. Every fault
 that was shown with a failing case is listed here with its fix and the test
 or run that covers it. Test names are the testbench runs (``+test=NAME``).
@@ -136,6 +138,45 @@ or run that covers it. Test names are the testbench runs (``+test=NAME``).
      - serious
      - Interface rule (S4).
      - message model
+   * - F1
+     - Without a register near the north pins, ``flt_*`` would run about
+       408 um to a column register after its 550 ps input delay, which
+       leaves no margin in 0.42 ns.
+     - serious
+     - None needed in the design: ``flt_*`` is registered at the north
+       edge above the middle channel and reaches the column registers a
+       cycle later. The specification now says so.
+     - sign-off slack of the routed top, ``func`` at SS
+   * - F2
+     - The core of 198.9 x 161.7 um starts at 56.3% (56.4% in whole rows),
+       not exactly 56%.
+     - minor
+     - The flow holds the starting utilization within one point of 56%.
+       The height is the 2.16 um step at which the macros end 1.04 um
+       below the far edge.
+     - ``check-targets``, ``slice-check``
+   * - F3
+     - Scan flops are larger than plain flops, so a utilization counted
+       after scan insertion is at least 1.3 points higher.
+     - minor
+     - The starting utilization counts the synthesized netlist at the
+       floorplan, before the scan swap. Scan, taps and repair may then
+       add up to ten points, which the placement check bounds at 66%.
+     - ``slice-check``
+   * - F4
+     - On the 385.6 um die the two 50 um bump arrays no longer have the
+       same number of rows, so one rail has fewer bumps.
+     - minor
+     - The specification gives the bump count of each rail, and the top's
+       IR drop is checked on both rails.
+     - sign-off ``ir`` of the top
+   * - F5
+     - Slice columns at x = 5, 215, 425 and 635 um put every slice pin
+       8 nm off the top's M5 tracks.
+     - minor
+     - Columns start on a multiple of the M5 pitch (4.992 um) and step by
+       210 um, a whole number of pitches.
+     - top floorplan, router with 0 violations
 
 The models found no fault in the plan as written after these fixes. They
 were each seen to fail on a known bug: without the next-pointer bypass,

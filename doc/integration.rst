@@ -43,8 +43,8 @@ part of the repository.
 Placement
 =========
 
-The block is a rectangle of 840 x 364 um. Ingress and credit pins are on the
-west edge at the spine (y = 157 to 207 um), egress pins on the east edge at
+The block is a rectangle of 840 x 385.6 um. Ingress and credit pins are on the
+west edge at the spine (y = 167.8 to 217.8 um), egress pins on the east edge at
 the spine, ``flt_*`` on the north edge above the middle channel, and the
 ring, ``ring_clk``, ``ring_rst_n`` and test pins on the south edge. The block
 routes signals up to M7. M8 and M9 carry its power grid, and supply comes

@@ -512,6 +512,11 @@ Faults and flush
 ``flt_event`` carries FAULT (0), RESUME (1) or FLUSH (2). Code 3 is
 reserved, ignored and sets status bit 2.
 
+The top registers ``flt_*`` at the north edge above the middle channel.
+The slice is decoded from that register, and one register per column then
+holds the event beside its two slices. The 550 ps input delay therefore
+only has to cover the wire from the pin to the north edge register.
+
 * FAULT: the stream takes part in no DRR pick from the next cycle. A cell
   already picked (served, or waiting in the pick register) still leaves. A
   FAULT on a faulted stream changes nothing.
@@ -686,7 +691,7 @@ follow their ports.
 Floorplan
 =========
 
-The top is a rectangle of 840 x 364 um with four slices north and four south
+The top is a rectangle of 840 x 385.6 um with four slices north and four south
 of an east-west spine. North slices are placed R0 and south slices MX, so
 every slice has its pins on the edge that faces the spine.
 
@@ -697,13 +702,14 @@ every slice has its pins on the edge that faces the spine.
    * - Item
      - Position
    * - south row, slices 4 to 7
-     - y = 5 to 157 um, placed MX
+     - y = 5 to 167.8 um, placed MX
    * - spine
-     - y = 157 to 207 um
+     - y = 167.8 to 217.8 um
    * - north row, slices 0 to 3
-     - y = 207 to 359 um, placed R0
+     - y = 217.8 to 380.6 um, placed R0
    * - columns 0 to 3
-     - x = 5, 215, 425, 635 um, 200 um wide, 10 um channels
+     - x = 4.992, 214.992, 424.992, 634.992 um (on the M5 track grid),
+       200 um wide, 10 um channels
    * - ingress and credit pins
      - west edge, at the spine
    * - egress pins
@@ -747,14 +753,18 @@ A slice holds 13 macros.
      -
      - 13,390
 
-About 25,000 cells with scan take about 3,600 um2. At the starting
-utilization of 56% the slice needs (13,390 + 3,600) / 0.56 = 30,300 um2, and
-200 x 152 um = 30,400 um2 gives that. The width follows from the payload
+The architecture's estimate of 25,000 cells with scan in about 3,600 um2 gave
+a slice of 200 x 152 um. Synthesis at 48 streams gives about 29,000 cells in
+4,730 um2, so at the starting utilization of 56% the core needs
+(13,390 + 4,730) / 0.56 = 32,350 um2. The slice is therefore 200 x 162.8 um,
+whose core of 198.9 x 161.7 um starts at 56.3%. The width follows from the payload
 macros: four pairs of ``fakeram_256x128`` and one pair of ``fakeram_256x64``
 stand along the far edge, 10 x 16.72 = 167 um, which leaves about 33 um for
 the five pin channels between the macros of each pair and the gaps at the
-ends. The height is the 84 um macros plus a band of about 68 um for the
-three regfiles and the logic.
+ends. The height is the 84 um macros plus a band of about 78 um for the
+three regfiles and the logic. It is chosen so that the macros, whose
+y position sits on a 2.16 um grid to keep their pins on the routing tracks,
+end 1.04 um below the far edge.
 
 In each pair, bank 0's macro is placed MY (pins east) and bank 1's macro R0
 (pins west), with one pin channel between them, so every bit of a 128-bit

@@ -5,7 +5,7 @@ source flow/common/kit.tcl
 source flow/common/slice.tcl
 
 # Targets
-set target_die {200.0 152.0}
+set target_die {200.0 162.8}
 set target_start_utilization 0.56
 # Scan flops, taps and placement repair may add ten points to the starting utilization.
 set max_placed_utilization 0.66

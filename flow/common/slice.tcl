@@ -7,7 +7,7 @@ if { [info exists ::env(SLICE_BUILD)] } { set build $::env(SLICE_BUILD) }
 
 # Outline, fixed by the top floorplan
 set die_width 200.0
-set die_height 152.0
+set die_height 162.8
 set core_margin 0.54
 set start_utilization 0.56
 

@@ -9,8 +9,16 @@ link_design voq_top
 load_constraints
 
 # Die and rows
-set die_width 840.0
-set die_height 364.0
+# The die follows the slice outline: two slice rows, the 50 um spine and a 5 um margin at each edge.
+set edge_margin 5.0
+set channel 10.0
+set spine_height 50.0
+set slice_master [[ord::get_db] findMaster voq_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set die_width [expr {2 * $edge_margin + 4 * $slice_width + 3 * $channel}]
+set die_height [expr {2 * $edge_margin + 2 * $slice_height + $spine_height}]
+puts "die $die_width x $die_height um"
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
@@ -20,8 +28,8 @@ source $platform/openRoad/make_tracks.tcl
 # on the die's row grid and clear of the slice edges by 0.4 um. The rails of the outer rows carry
 # via stacks up to M7, and their M5 pads leave the router no room to reach the slices' M5 pins
 # when those rows touch the slices.
-set spine_low 157.0
-set spine_high 207.0
+set spine_low [expr {$edge_margin + $slice_height}]
+set spine_high [expr {$spine_low + $spine_height}]
 set edge_clearance 0.4
 set block [ord::get_db_block]
 set rows_low [ord::microns_to_dbu [expr {$spine_low + $edge_clearance}]]
@@ -38,8 +46,10 @@ puts "spine rows: $spine_rows"
 # Slices
 # Columns are 10 um apart and the rows meet the spine. North slices stand R0, south slices MX, so
 # that every slice has its pin edge on the spine.
-set edge_margin 5.0
-set channel 10.0
+# The slice pins sit on the slice's own M5 tracks, so each column starts on a multiple of the M5
+# pitch and the pins land on the top's tracks too. Column steps of 210 um are whole pitches.
+set m5_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitchX]]
+set column_x0 [expr {floor($edge_margin / $m5_pitch) * $m5_pitch}]
 set slices {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -60,7 +70,7 @@ foreach name [lsort -dictionary $slices] {
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
   set column [expr {$index % 4}]
-  set x [expr {$edge_margin + $column * ($width + $channel)}]
+  set x [expr {$column_x0 + $column * ($width + $channel)}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $x $spine_high] -orientation R0
   } else {
