@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function on both levels, the slice flow through global placement with its
-# checks, equivalence, the early constraint checks of both levels and the floorplan targets.
+# Landing checks: function on both levels with coverage and mutants at the top, the slice flow
+# through global placement with its checks, equivalence, the early constraint checks of both levels
+# and the floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,7 +36,7 @@ signoff_step() {
   [ "$status" -eq 0 ] && tail -1 "$log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step top_function signoff_step top_function signoff/voq_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+step top_function signoff_step top_function signoff/voq_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step slice_function signoff_step slice_function signoff/voq_slice.toml --only lock,design,bench --out "$out/slice_function"
 step slice_flow make slice-place
 step slice_equivalence make slice-equivalence
