@@ -2,10 +2,14 @@ include = "signoff/voq_slice.limits.toml"
 design = "designs/voq_slice.json"
 patience = 2
 
+# The slice's build folder, which a trial layout can replace with -D slice_build=FOLDER
+[vars]
+slice_build = "build/slice"
+
 [files]
-synth = "build/slice/synth/voq_slice.v"
-def = "build/slice/final/voq_slice.def"
-gds = "build/slice/final/voq_slice.gds"
+synth = "$slice_build/synth/voq_slice.v"
+def = "$slice_build/final/voq_slice.def"
+gds = "$slice_build/final/voq_slice.gds"
 
 [[mode]]
 name = "func"

@@ -2,14 +2,17 @@ include = ["signoff/voq_top.limits.toml", "flow/top/voq_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
-# The slice's routed views; CI, which places the slice only, passes its abstract instead
+# The slice's routed views; CI, which places the slice only, passes its abstract instead. A trial
+# layout can replace the build folders with -D.
 [vars]
 slice_views = "build/slice/views"
+slice_gds = "build/slice/final/voq_slice.gds"
+top_build = "build/top"
 
 [files]
-synth = "build/top/synth/voq_top.v"
-def = "build/top/final/voq_top.def"
-gds = "build/top/final/voq_top.gds"
+synth = "$top_build/synth/voq_top.v"
+def = "$top_build/final/voq_top.def"
+gds = "$top_build/final/voq_top.gds"
 
 [[mode]]
 name = "func"
@@ -39,7 +42,7 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "voq_slice"
 lef = "$slice_views/voq_slice.lef"
-gds = "build/slice/final/voq_slice.gds"
+gds = "$slice_gds"
 lib = { slow = "$slice_views/voq_slice_SS.lib", typical = "$slice_views/voq_slice_TT.lib", fast = "$slice_views/voq_slice_FF.lib" }
 
 [[allow]]
