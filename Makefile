@@ -20,7 +20,9 @@ help:
 test:
 	scripts/ci.sh
 
-# Every level to GDS, then the whole sign-off of each level, one at a time (outside CI)
+# Every level to GDS, then the whole sign-off of each level, one at a time, and our own checks
+# (outside CI). Every part runs, and the target fails unless both levels give SIGNOFF PASS and
+# every check of our own passes.
 SIGNOFF_OUT := $(BUILD)/signoff_full
 
 .PHONY: layouts signoff views pictures
@@ -28,8 +30,13 @@ layouts: slice-backend top-final top-gds
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/voq_slice.toml --out $(SIGNOFF_OUT)/voq_slice | tee $(SIGNOFF_OUT)/voq_slice.txt
-	signoff run signoff/voq_top.toml --out $(SIGNOFF_OUT)/voq_top | tee $(SIGNOFF_OUT)/voq_top.txt
+	@status=0; \
+	for level in voq_slice voq_top; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level | tee $(SIGNOFF_OUT)/$$level.txt; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # Hand-off views of both levels
 views: slice-views top-final top-gds

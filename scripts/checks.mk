@@ -15,9 +15,9 @@ define checks_need
 	@mkdir -p $(CHECKS_DIR)
 endef
 
-.PHONY: check-targets check-clock-slew scan-shift four-state own-checks
+.PHONY: check-targets check-clock-slew scan-shift four-state flat-timing own-checks
 
-own-checks: check-targets check-clock-slew scan-shift four-state
+own-checks: check-targets check-clock-slew scan-shift four-state flat-timing
 
 # Utilization, channels, SLVT share and routing layers of both levels
 check-targets:
@@ -72,3 +72,22 @@ scan-shift:
 four-state:
 	@mkdir -p $(CHECKS_DIR)
 	tools/four_state.sh scripts/four_state/four_state.f four_state_tb $(CHECKS_DIR)/four_state
+
+# Flat timing of both routed levels: the top's netlist and parasitics with each slice's netlist
+# and parasitics under its instance path, propagated clocks, both modes at SS and FF
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+
+flat-timing:
+	$(call checks_need,$(CHECK_TOP_FINAL)/voq_top.v $(CHECK_TOP_FINAL)/voq_top.spef $(CHECK_SLICE_FINAL)/voq_slice.v \
+	  $(foreach corner,$(FLAT_CORNERS),$(CHECK_SLICE_VIEWS)/voq_slice_$(corner).spef))
+	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/summary_*.txt
+	@failed=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_DIR) FLAT_THREADS=$(CHECKS_THREADS) FLAT_CLOCKS=propagated \
+	    FLAT_TOP_NETLIST=$(CHECK_TOP_FINAL)/voq_top.v FLAT_SLICE_NETLIST=$(CHECK_SLICE_FINAL)/voq_slice.v \
+	    FLAT_TOP_SPEF=$(CHECK_TOP_FINAL)/voq_top.spef FLAT_SLICE_SPEF=$(CHECK_SLICE_VIEWS)/voq_slice_$$corner.spef \
+	    $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(pass|FAIL)' $(FLAT_DIR)/summary_$${mode}_$$corner.txt 2>/dev/null \
+	    || { echo "FAIL  flat $$mode $$corner did not finish"; failed=1; }; \
+	done; done; exit $$failed

@@ -57,9 +57,18 @@ report_checks -path_delay min -through [get_pins u_slice*/*] -group_path_count 5
   > $out/boundary_hold_$tag.rpt
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained_$tag.rpt
 
-set summary [format "flat %s %s  setup wns %.1f ps tns %.1f ps  hold wns %.1f ps tns %.1f ps" $mode $corner \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+# Setup counts at SS only, since the fast corner is signed off for hold. Unconstrained endpoints
+# fail the run too.
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set channel [open $out/unconstrained_$tag.rpt]
+set unconstrained [llength [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*$}]]
+close $channel
+set ok [expr {$hold_wns >= 0 && ($corner ne "SS" || $setup_wns >= 0) && $unconstrained == 0}]
+set summary [format "%s  flat %s %s  setup wns %.1f ps tns %.1f ps  hold wns %.1f ps tns %.1f ps  %d lines of unconstrained endpoints" \
+  [expr {$ok ? "pass" : "FAIL"}] $mode $corner \
+  $setup_wns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  $hold_wns [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $unconstrained]
 puts $summary
 set channel [open $out/summary_$tag.txt w]
 puts $channel $summary
