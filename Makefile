@@ -26,7 +26,11 @@ test:
 SIGNOFF_OUT := $(BUILD)/signoff_full
 
 .PHONY: layouts signoff views pictures
-layouts: slice-backend top-final top-gds
+# The top takes the slice's routed views only if they exist when make reads top.mk, so the slice
+# is built by a make call of its own first.
+layouts:
+	$(MAKE) --no-print-directory slice-backend
+	$(MAKE) --no-print-directory top-final top-gds
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_OUT)
@@ -39,7 +43,7 @@ signoff: layouts
 	exit $$status
 
 # Hand-off views of both levels
-views: slice-views top-final top-gds
+views: layouts
 
 # Small layout pictures for the documents (generated from the GDS)
 pictures: layouts

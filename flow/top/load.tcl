@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 
 set build $::env(TOP_BUILD)
+file mkdir $build/reports
 set_thread_count $::env(TOP_THREADS)
 
 # The router's own options (clock tree, hold repair) come in by name from the tool layer.
