@@ -52,7 +52,7 @@ check-clock-slew:
 	exit $$failed
 
 # Scan shift through every chain of the routed slice, then of the top with its eight slices.
-# The top chain k runs through its own flops and the four chains of slice k.
+# Top chain k runs through the four chains of slice k and then through its own share of the top's flops.
 SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
 SLICE_CHAINS := $(BUILD)/slice/reports/scan_chains.txt
 TOP_STITCH_LOG := $(BUILD)/top/logs/3_2_stitch.log

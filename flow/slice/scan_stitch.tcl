@@ -1,4 +1,4 @@
-# voq_slice scan stitch by location: four balanced chains, ring_clk flops first on the last chain
+# voq_slice scan stitch by location: four balanced chains that start and end on clk flops
 
 source flow/common/kit.tcl
 source flow/common/slice.tcl
@@ -13,6 +13,12 @@ set block [ord::get_db_block]
 proc centre { inst } {
   set box [$inst getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+proc distance { first second } {
+  lassign [centre $first] x0 y0
+  lassign [centre $second] x1 y1
+  expr { abs($x1 - $x0) + abs($y1 - $y0) }
 }
 
 # Snake through columns 10 um wide, north in even columns and south in odd ones
@@ -32,9 +38,16 @@ set ring_names {}
 foreach cell [all_registers -clock ring_clk -cells] { dict set ring_names [string map {\\ {}} [get_full_name $cell]] 1 }
 set clk_flops {}
 set ring_flops {}
+set domain {}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } continue
-  if { [dict exists $ring_names [string map {\\ {}} [$inst getName]]] } { lappend ring_flops $inst } else { lappend clk_flops $inst }
+  if { [dict exists $ring_names [string map {\\ {}} [$inst getName]]] } {
+    lappend ring_flops $inst
+    dict set domain $inst ring_clk
+  } else {
+    lappend clk_flops $inst
+    dict set domain $inst clk
+  }
 }
 
 # A synchronizer's second stage follows its first, so the first stage drives nothing else.
@@ -70,19 +83,53 @@ proc order_domain { flops } {
 }
 lassign [order_domain $clk_flops] clk_order clk_follows
 lassign [order_domain $ring_flops] ring_order ring_follows
+set follows [dict merge $clk_follows $ring_follows]
 
-# Cut into chains of equal length, never between the two stages of a synchronizer
+# The ring_clk flops go in as one run between two clk flops, at the point of the clk snake that
+# adds the least wire. Chains are cut every $length flops, and the run keeps clear of every cut and
+# of the flop before it, because a synchronizer there moves the cut on by one. Every chain then
+# starts and ends on clk, so the top joins slice chains without a lockup latch.
 set total [expr { [llength $clk_order] + [llength $ring_order] }]
 set length [expr { ($total + $scan_chains - 1) / $scan_chains }]
-set start 0
-for { set chain 0 } { $chain < $scan_chains - 1 } { incr chain } {
-  set end [expr { $start + $length - 1 }]
-  if { [dict exists $clk_follows [lindex $clk_order $end]] } { incr end }
-  set member($chain) [lrange $clk_order $start $end]
-  set start [expr { $end + 1 }]
+set ring_count [llength $ring_order]
+set best_cost Inf
+set best_after -1
+if { $ring_count == 0 } {
+  set order $clk_order
+} else {
+  set ring_first [lindex $ring_order 0]
+  set ring_last [lindex $ring_order end]
+  for { set after 0 } { $after < [llength $clk_order] - 1 } { incr after } {
+    set before [lindex $clk_order $after]
+    if { [dict exists $clk_follows $before] } continue
+    set clear 1
+    for { set chain 1 } { $chain < $scan_chains } { incr chain } {
+      set cut [expr { $chain * $length }]
+      if { $cut >= $after && $cut <= $after + $ring_count + 1 } { set clear 0 }
+    }
+    if { !$clear } continue
+    set next [lindex $clk_order [expr { $after + 1 }]]
+    set cost [expr { [distance $before $ring_first] + [distance $ring_last $next] - [distance $before $next] }]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best_after $after
+    }
+  }
+  if { $best_after < 0 } { error "no place in the clk chains for $ring_count ring_clk flops" }
+  set order [concat [lrange $clk_order 0 $best_after] $ring_order [lrange $clk_order [expr { $best_after + 1 }] end]]
 }
-set last [expr { $scan_chains - 1 }]
-set member($last) [concat $ring_order [lrange $clk_order $start end]]
+
+# Cut into chains of equal length, never between the two stages of a synchronizer
+set start 0
+for { set chain 0 } { $chain < $scan_chains } { incr chain } {
+  set end [expr { $chain == $scan_chains - 1 ? [llength $order] - 1 : ($chain + 1) * $length - 1 }]
+  if { [dict exists $follows [lindex $order $end]] } { incr end }
+  set member($chain) [lrange $order $start $end]
+  set start [expr { $end + 1 }]
+  foreach end_flop [list [lindex $member($chain) 0] [lindex $member($chain) end]] {
+    if { [dict get $domain $end_flop] ne "clk" } { error "chain $chain ends on [plain_name $end_flop], a [dict get $domain $end_flop] flop" }
+  }
+}
 
 # Stitch
 proc output_net { inst pin } {
@@ -106,14 +153,17 @@ set report [open $build/reports/scan_chains.txt w]
 for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous ""
+  set latches 0
   foreach inst $member($chain) {
-    if { $previous ne "" && [lsearch -exact $ring_order $previous] >= 0 && [lsearch -exact $ring_order $inst] < 0 } {
-      # Lockup latch, open while ring_clk is low, where the chain passes from ring_clk to clk
-      set latch [add_cell $lockup_master scan_lockup_$chain $previous]
+    if { $previous ne "" && [dict get $domain $previous] ne [dict get $domain $inst] } {
+      # Lockup latch on the launching flop's clock, open while that clock is low, so the
+      # capturing domain takes the bit half a cycle late whatever the skew between the trees
+      set latch [add_cell $lockup_master scan_lockup_${chain}_$latches $previous]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       set net [output_net $latch Q]
-      puts $report "chain $chain lockup [$latch getName]"
+      puts $report "chain $chain lockup [$latch getName] [dict get $domain $previous] to [dict get $domain $inst]"
+      incr latches
     }
     [$inst findITerm SI] connect $net
     set net [output_net $inst QN]
@@ -141,8 +191,12 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out
   puts $report "chain $chain length [llength $member($chain)]"
+  puts "chain $chain: [llength $member($chain)] flops, $latches lockup latches"
 }
 close $report
+if { $ring_count > 0 } {
+  puts "ring_clk flops: $ring_count after [plain_name [lindex $clk_order $best_after]], [format %.1f [expr { $best_cost / double([$block getDefUnits]) }]] um of extra wire"
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

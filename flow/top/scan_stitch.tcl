@@ -1,10 +1,10 @@
-# Scan stitch: chain k runs through an eighth of the top's flops and then through slice k
+# Scan stitch: chain k runs through the four chains of slice k as the RTL joins them, then through an
+# eighth of the top's flops to scan_out[k]
 
 source flow/top/load.tcl
 open_stage 3_1_global
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set chains 8
 
 # Clock domain of a clock pin: the port that its clock comes from, through buffers, inverters and
@@ -32,14 +32,21 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Clock domain at each end of a slice chain, from the slice's timing view
+# Clock pin behind each scan pin of the slice, from its timing view
 set slice_cell [lindex [get_lib_cells */voq_slice] 0]
-set slice_domain [dict create]
+set slice_clock_pin [dict create]
 foreach arcs [$slice_cell timing_arc_sets] {
   set from [[$arcs from] name]
   set to [[$arcs to] name]
-  if {[string match scan_in* $to] && [$arcs role] eq "setup"} { dict set slice_domain $to $from }
-  if {[string match scan_out* $to] && [$arcs role] eq "Reg Clk to Q"} { dict set slice_domain $to $from }
+  if {[string match scan_in* $to] && [$arcs role] eq "setup"} { dict set slice_clock_pin $to $from }
+  if {[string match scan_out* $to] && [$arcs role] eq "Reg Clk to Q"} { dict set slice_clock_pin $to $from }
+}
+proc slice_pin_domain {slice pin} {
+  global slice_clock_pin
+  if {![dict exists $slice_clock_pin $pin]} { error "the slice view times $pin against no clock" }
+  set domain [clock_source [$slice findITerm [dict get $slice_clock_pin $pin]]]
+  if {$domain eq ""} { error "no clock port found for [$slice getName]/$pin" }
+  return $domain
 }
 
 # The top's scan flops with place and domain
@@ -67,57 +74,141 @@ for {set column 0} {$column < 4} {incr column} {
   dict set groups $column [lrange $by_y $half end]
 }
 
-# Nearest-neighbour order through a group, one clock domain after the other
-proc order_flops {members x y} {
+# Nearest-neighbour order from a point
+proc nearest_order {members x y} {
   set ordered {}
-  foreach domain [lsort -unique [lmap member $members { lindex $member 3 }]] {
-    set left [lsearch -all -inline -index 3 -exact $members $domain]
-    while {[llength $left]} {
-      set best 0
-      set best_distance Inf
-      set index 0
-      foreach member $left {
-        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
+  set left $members
+  while {[llength $left]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach member $left {
+      set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
       }
-      set member [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend ordered $member
-      lassign $member - x y
+      incr index
     }
+    set member [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend ordered $member
+    lassign $member - x y
   }
   return $ordered
 }
 
-# Wiring
-set lockup_cell [$db findMaster $lockup_master]
+proc member_distance {first second} {
+  expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}
+}
+
+# The group's flops of the domain that the chain arrives in run in nearest-neighbour order from its
+# entry. The flops of each other domain go in as one run between two of them, where the run adds the
+# least wire, so the chain leaves on the clock it came in on, which also times the scan_out ports.
+proc order_flops {members x y arrival} {
+  set order [nearest_order [lsearch -all -inline -index 3 -exact $members $arrival] $x $y]
+  foreach domain [lsort -unique [lmap member $members { lindex $member 3 }]] {
+    if {$domain eq $arrival} continue
+    set run [nearest_order [lsearch -all -inline -index 3 -exact $members $domain] $x $y]
+    set best_cost Inf
+    set best {}
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+      set before [lindex $order $index]
+      set after [lindex $order [expr {$index + 1}]]
+      if {[lindex $before 3] ne $arrival || [lindex $after 3] ne $arrival} continue
+      foreach candidate [list $run [lreverse $run]] {
+        set cost [expr {[member_distance $before [lindex $candidate 0]] + [member_distance [lindex $candidate end] $after]
+          - [member_distance $before $after]}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $index $candidate]
+        }
+      }
+    }
+    if {[llength $best]} {
+      lassign $best index candidate
+      set order [linsert $order [expr {$index + 1}] {*}$candidate]
+    } else {
+      lappend order {*}$run
+    }
+  }
+  return $order
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Block input pins that a net reaches, through the buffers that placement may have put on it
+proc block_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The slice of chain k is the one whose scan_in[0] port scan_in[k] reaches. Its four chains must
+# already be joined in series there, and each join must stay in one clock domain.
+proc chain_slice {chain} {
+  set port_net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  if {$port_net eq "NULL"} { error "port scan_in\[$chain\] drives nothing" }
+  set found [lmap iterm [block_loads $port_net] {
+    if {[[$iterm getMTerm] getName] ne "scan_in\[0\]"} continue
+    $iterm getInst
+  }]
+  if {[llength $found] != 1} { error "port scan_in\[$chain\] reaches scan_in\[0\] of [llength $found] slices" }
+  set slice [lindex $found 0]
+  for {set part 0} {$part < 3} {incr part} {
+    set out "scan_out\[$part\]"
+    set in [$slice findITerm "scan_in\[[expr {$part + 1}]\]"]
+    set net [[$slice findITerm $out] getNet]
+    if {$net eq "NULL" || [block_loads $net] ne [list $in]} {
+      error "[$slice getName]/$out does not drive [$slice getName]/[[$in getMTerm] getName] alone"
+    }
+    if {[slice_pin_domain $slice $out] ne [slice_pin_domain $slice [[$in getMTerm] getName]]} {
+      error "[$slice getName] passes from one clock domain to another at [[$in getMTerm] getName]"
+    }
+  }
+  return $slice
+}
+
 set lockups 0
 set removed 0
 
-proc loose_net {name} {
-  global block
-  set net [odb::dbNet_create $block $name]
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} { error "net $name exists already" }
   return $net
 }
 
-# Puts a lockup latch between two domains: it is transparent while the launching clock is low,
-# so the next domain captures half a cycle later.
-proc lockup {from_net clock_net name x y} {
-  global block lockup_cell lockups
-  set latch [odb::dbInst_create $block $lockup_cell $name]
-  [$latch findITerm D] connect $from_net
-  [$latch findITerm CLK] connect $clock_net
-  set out [loose_net ${name}_q]
-  [$latch findITerm Q] connect $out
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
-  incr lockups
-  return $out
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc add_cell {master name location} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
 # Removes a buffer, inverter or tie cell that drives nothing, and then whatever fed only it
@@ -145,91 +236,58 @@ proc sweep {net} {
   if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
 }
 
-# Cuts a pin from its net and sweeps what is left driving nothing
-proc cut {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} return
-  $iterm disconnect
-  sweep $net
-}
-
 set report {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set slice [$block findInst u_slice$chain]
-  if {$slice eq "NULL"} { error "no slice u_slice$chain for chain $chain" }
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  lassign [$scan_in getFirstPinLocation] - start_x start_y
-  set members [order_flops [dict get $groups $chain] $start_x $start_y]
+  set slice [chain_slice $chain]
 
-  set from_net [$scan_in getNet]
-  set from_domain ""
-  set from_clock ""
-  lassign [list $start_x $start_y] at_x at_y
-  set lockup_names {}
-  set loose_nets 0
-
-  # Slice and port pins start from nothing, so no net of the netlist is reused by mistake.
-  for {set part 0} {$part < 4} {incr part} {
-    cut [$slice findITerm "scan_in\[$part\]"]
-    cut [$slice findITerm "scan_out\[$part\]"]
+  # The chain goes on from the slice's last chain, whose output the RTL leaves open.
+  set exit [$slice findITerm "scan_out\[3\]"]
+  set from_net [output_net $exit scan_chain_${chain}_slice_out]
+  if {[llength [$from_net getITerms]] > 1 || [llength [$from_net getBTerms]]} {
+    error "[$slice getName]/scan_out\[3\] drives more than the chain"
   }
-  # The port gets a net of its own, since the netlist may tie several scan outputs to one net.
+  set from_domain [slice_pin_domain $slice "scan_out\[3\]"]
+  set from_clock [$slice findITerm [dict get $slice_clock_pin "scan_out\[3\]"]]
+  set location [pin_centre $exit]
+  set members [order_flops [dict get $groups $chain] {*}$location $from_domain]
+
+  set latches 0
+  set loose_nets 0
+  foreach member $members {
+    lassign $member name - - domain
+    set inst [$block findInst $name]
+    if {$domain ne $from_domain} {
+      # Lockup latch on the launching clock, open while that clock is low, so the capturing domain
+      # takes the bit half a cycle late whatever the skew between the trees
+      set latch [add_cell $lockup_master scan_lockup_${chain}_$latches $location]
+      [$latch findITerm D] connect $from_net
+      [$latch findITerm CLK] connect [$from_clock getNet]
+      set from_net [new_net scan_lockup_${chain}_${latches}_q]
+      [$latch findITerm Q] connect $from_net
+      incr latches
+      incr lockups
+    }
+    [$inst findITerm SI] connect $from_net
+    set from_net [output_net [$inst findITerm QN] scan_chain_${chain}_[incr loose_nets]]
+    set from_domain $domain
+    set from_clock [$inst findITerm CLK]
+    set location [$inst getLocation]
+  }
+
+  # scan_out[k] is tied low in the netlist. The port leaves the tie, which goes if nothing else
+  # uses it, and a buffer of its own drives it from the chain's end.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
   sweep $old_net
-  set port_net [loose_net scan_chain_${chain}_out]
+  set port_net [new_net scan_chain_${chain}_out]
   $scan_out connect $port_net
+  set buffer [add_cell BUFx2_ASAP7_75t_R scan_out_buffer_$chain $location]
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm Y] connect $port_net
 
-  # Elements: the group's flops, then the slice's chains 0 to 3
-  set elements {}
-  foreach member $members {
-    set inst [$block findInst [lindex $member 0]]
-    lappend elements [list [$inst findITerm SI] [$inst findITerm QN] [lindex $member 3] [$inst findITerm CLK]]
-  }
-  for {set part 0} {$part < 4} {incr part} {
-    set ends {}
-    foreach pin [list "scan_in\[$part\]" "scan_out\[$part\]"] {
-      set clock_pin [expr {[dict exists $slice_domain $pin] ? [dict get $slice_domain $pin] : "clk"}]
-      set domain [expr {[dict exists $slice_domain $pin] ? [clock_source [$slice findITerm $clock_pin]] : "unknown"}]
-      lappend ends $domain $clock_pin
-    }
-    lassign $ends entry_domain - exit_domain exit_clock
-    lappend elements [list [$slice findITerm "scan_in\[$part\]"] [$slice findITerm "scan_out\[$part\]"] \
-      $entry_domain [$slice findITerm $exit_clock] $exit_domain]
-  }
-
-  foreach element $elements {
-    lassign $element in out domain clock exit_domain
-    if {$exit_domain eq ""} { set exit_domain $domain }
-    cut $in
-    if {$from_domain ne "" && ($from_domain ne $domain || $domain eq "unknown")} {
-      set name scan_lockup_${chain}_[llength $lockup_names]
-      set from_net [lockup $from_net [$from_clock getNet] $name $at_x $at_y]
-      lappend lockup_names $name
-    }
-    $in connect $from_net
-    set out_net [$out getNet]
-    if {$out_net eq "NULL"} {
-      set out_net [loose_net scan_chain_${chain}_[incr loose_nets]]
-      $out connect $out_net
-    }
-    set from_net $out_net
-    set from_domain $exit_domain
-    set from_clock $clock
-    set pin_box [$out getBBox]
-    set at_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set at_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  }
-
-  # The last slice chain drives the port.
-  set last_out [lindex $elements end 1]
-  set last_net [$last_out getNet]
-  $last_out disconnect
-  if {![llength [$last_net getITerms]] && ![llength [$last_net getBTerms]]} { odb::dbNet_destroy $last_net }
-  $last_out connect $port_net
-
-  lappend report [format "chain %d: %d top flops, 4 slice chains, %d lockup latches" $chain [llength $members] [llength $lockup_names]]
+  lappend report [format "chain %d: %d top flops, 4 slice chains of %s, %d lockup latches" \
+    $chain [llength $members] [$slice getName] $latches]
 }
 puts [join $report "\n"]
 puts "scan stitch: $flop_count flops, $lockups lockup latches, $removed cells left without load removed"

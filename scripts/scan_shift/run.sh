@@ -37,8 +37,14 @@ while read -r chain length; do
   lengths+=("+length$chain=$length")
   chains=$((chains + 1))
 done < <(awk '$1 == "chain" && $3 == "length" { print $2, $4 }' "$chain_report")
-if [ "$chains" -eq 0 ]; then
-  echo "no chain lengths in $chain_report"
+
+# One length for every scan input of the design
+scan_inputs=$(awk -v design="$design" '
+  $1 == "module" && $2 == design { inside = 1 }
+  inside && $1 == "input" && $3 == "scan_in;" { split($2, range, ":"); print substr(range[1], 2) + 1; exit }
+  $1 == "endmodule" { inside = 0 }' "${netlists[@]}")
+if [ "$chains" -eq 0 ] || [ "$chains" != "${scan_inputs:-0}" ]; then
+  echo "$chain_report gives $chains chain lengths, but $design has ${scan_inputs:-no} scan inputs"
   exit 1
 fi
 
