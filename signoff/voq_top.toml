@@ -65,13 +65,6 @@ modes = ["func"]
 reason = "each slice releases its own resets through two-flop synchronizers of its own domains, which the slice's own crossings check covers"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_slice*.scan_in"]
-modes = ["func"]
-reason = "scan path from a clk lockup latch into a slice chain that starts on ring_clk flops; with scan_en at 0 the slice's flops take functional data, and in shift mode both clocks are one 100 MHz clock"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
