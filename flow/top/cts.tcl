@@ -30,10 +30,17 @@ puts "slice view insertion delay over its slew table: clk $slice_clk_insertion p
 # wires are estimated as M5. The tree is built from the fast threshold flavour to keep it short,
 # since on-chip variation costs 5% of its latency each way. Skew is bounded so that the builder
 # does not spend it on timing, which would move the registers on port paths away from the mean
-# arrival that the port budgets count from.
+# arrival that the port budgets count from. Tree cells stand at most 50 um apart: left free, the
+# builder hung leaf buffers up to 125 um from their driver, and the slew there reached 173 ps at SS.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set_cts_config -distance_between_buffers 50
 build_clock_tree {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} BUFx12f_ASAP7_75t_L 30 50
+
+# The ring_clk tree spans the die with 28 sinks, and the builder does not keep the distance there
+# (CTS-0945). Clock wires over 70 um get a buffer, which in practice touches only that tree: a
+# shorter limit reaches into the clk tree and unbalances it.
+repair_clock_nets -max_wire_length 70
 
 # Port budgets behind the tree
 set ::clock_tree_built 1

@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/top/load.tcl
-open_stage 5_2_route
+open_stage 5_3_eco
 
 # Each threshold flavour has its own implant, so its fillers are needed too. No decap cells go in
 # behind the router, since their metal can break spacing to the wires.
@@ -19,4 +19,5 @@ write_verilog $build/final/voq_top.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/voq_top.spef
+read_spef $build/final/voq_top.spef
 report_stage final

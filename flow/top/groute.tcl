@@ -2,7 +2,21 @@
 
 set ::clock_tree_built 1
 source flow/top/load.tcl
-open_stage 4_2_repair
+load_libs
+read_db $build/4_2_repair.odb
+
+# Modes
+# Scan shift hops between the slices' and the spine's trees are timed for hold only in shift mode,
+# so both modes are loaded and hold is repaired in both.
+set_mode func
+load_constraints
+set_mode shift
+read_sdc_strict constraints/voq_top_shift.sdc
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+  define_scene shift_$corner -mode shift -liberty [concat [cell_libs $corner] $::env(SLICE_LIB_$corner)]
+}
+load_parasitics
 
 # Global route
 # The spine is routed on M2 to M7 and M8/M9 carry power alone. Without -allow_congestion the router
@@ -21,9 +35,13 @@ report_stage groute_first
 # Routed estimates add close to 200 ps to the clock latency of the spine registers, so every path
 # whose clock branches part early pays more on-chip variation, and the long chain, ingress and port
 # wires slow down. Setup is repaired first and then hold. The hold cells, most of them on scan hops,
-# move the routes of their neighbours, so setup is repaired once more on the updated routes.
+# move the routes of their neighbours, so setup is repaired once more on the updated routes. The
+# scan_en and test_mode trees are repaired with both ports free, here in shift mode, which is the
+# mode that commands act on.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 5
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 20
 repair_hold 0
 detailed_placement

@@ -1,0 +1,180 @@
+# Timing and slew ECO on the routed top, both modes at SS and FF
+
+set ::clock_tree_built 1
+source flow/top/load.tcl
+load_libs
+read_db $build/5_2_route.odb
+
+# Modes
+# Scan shift hops pass between the slices' and the spine's trees, which functional mode does not
+# time for hold, so both modes are loaded and repaired together.
+set_mode func
+load_constraints
+set_mode shift
+read_sdc_strict constraints/voq_top_shift.sdc
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+  define_scene shift_$corner -mode shift -liberty [concat [cell_libs $corner] $::env(SLICE_LIB_$corner)]
+}
+load_parasitics
+
+set reports $build/reports
+file mkdir $reports $build/eco
+
+proc extract_routed {name} {
+  global platform build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco/$name.spef
+  read_spef $build/eco/$name.spef
+}
+
+proc worst_slack {delay scene} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return Inf }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc report_modes {name} {
+  global reports
+  set lines {}
+  foreach scene {SS FF shift_SS shift_FF} {
+    lappend lines [format "%s %s  setup %.1f ps  hold %.1f ps" $name $scene \
+      [worst_slack max $scene] [worst_slack min $scene]]
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${name}_hold.rpt
+  puts [join $lines "\n"]
+  set channel [open $reports/${name}_summary.txt w]
+  puts $channel [join $lines "\n"]
+  close $channel
+}
+
+# Setup repair on global routes resizes and adds clock buffers, and some come out too weak for the
+# 60 ps that every tree pin must meet at SS. Every tree buffer whose net reaches 50 ps here takes
+# the root cell instead, and the search runs again for the nets above, which the larger inputs load.
+proc weak_clock_drivers {limit strong} {
+  set block [ord::get_db_block]
+  set nets [lmap port {clk ring_clk} { [$block findBTerm $port] getNet }]
+  set visited [dict create]
+  set weak {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      set slew [get_property [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+      if {![regexp {^(BUF|INV|ICG|HB)} $master]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+    if {$driver ne "" && $worst > $limit && [regexp {^BUF} [[$driver getMaster] getName]] \
+        && [[$driver getMaster] getName] ne $strong} {
+      lappend weak $driver
+    }
+  }
+  return $weak
+}
+
+extract_routed eco_before
+report_modes eco_before
+
+# Nets and cells as routed
+# A net counts as touched once its pins, or the place of a cell on it, differ from the routed state.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set block [ord::get_db_block]
+set routed_nets [net_signatures]
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+  $inst setPlacementStatus LOCKED
+}
+
+# Repair
+global_route -start_incremental
+
+set clock_drivers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set weak [weak_clock_drivers 50.0 BUFx12f_ASAP7_75t_L]
+  if {![llength $weak]} break
+  foreach inst $weak { replace_cell [$inst getName] BUFx12f_ASAP7_75t_L }
+  incr clock_drivers [llength $weak]
+}
+puts "eco: $clock_drivers clock tree buffers resized"
+
+# scan_en and test_mode are freed from case analysis in shift mode for the electrical repair, as in
+# the earlier stages. Setup comes before hold, so that hold repair keeps what setup won.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5
+repair_hold 5
+
+# Only new and resized cells are legalized, so that the rest of the routing stands.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_masters $name] && [[$inst getMaster] getName] ne [dict get $routed_masters $name]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach name [dict keys $routed_masters] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+
+set touched 0
+dict for {name signature} [net_signatures] {
+  if {[dict exists $routed_nets $name] && [dict get $routed_nets $name] eq $signature} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "eco: $touched nets touched"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Detailed route
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set channel [open $reports/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "eco detailed route: $violations violations"
+if {$violations > 0} {
+  write_db $build/5_3_eco_failed.odb
+  error "the ECO route left $violations violations, see $reports/eco_drc.rpt"
+}
+
+global_connect
+check_supplies
+extract_routed eco
+report_modes eco
+
+save_stage 5_3_eco 1
