@@ -42,8 +42,9 @@ signoff: layouts
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels
+# Hand-off views of both levels: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC
 views: layouts
+	$(MAKE) --no-print-directory top-views
 
 # Small layout pictures for the documents (generated from the GDS)
 pictures: layouts

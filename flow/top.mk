@@ -20,7 +20,7 @@ TOP_COMMON := flow/top/load.tcl flow/common/kit.tcl constraints/voq_top_func.sdc
 TOP_SETTINGS = $(TOP_THREADS) $(TOP_PLACE_DENSITY) $(TOP_KEEP_MODULES)
 
 .PHONY: top-synth top-floorplan top-place top-congestion top-flat top-check top-picture top-bumps FORCE
-.PHONY: top-cts top-groute top-route top-eco top-final top-gds
+.PHONY: top-cts top-groute top-route top-eco top-final top-gds top-views
 FORCE:
 
 $(TOP_BUILD)/keys $(TOP_BUILD)/logs:
@@ -138,3 +138,28 @@ top-picture: $(TOP_BUILD)/$(PICTURE_STAGE).odb
 
 top-bumps: $(TOP_BUILD)/2_4_grid.odb
 	cp $(TOP_BUMP_SOURCES) flow/top/voq_top_bumps.toml
+
+# Hand-off views of the routed top, one session for each corner, from an SDC without the
+# set_driving_cell lines; the LEF comes with the SS view
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_CORNERS := SS TT FF
+TOP_SDC := constraints/voq_top_func.sdc constraints/voq_top_shift.sdc
+
+$(TOP_VIEWS)/model_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(eval $(call top_key,views,flow/top/views.tcl flow/common/kit.tcl $(TOP_VIEWS)/model_sdc/voq_top_func.sdc \
+  $(SLICE_LEF) $(SLICE_ABSTRACT)/voq_slice_SS.lib $(SLICE_ABSTRACT)/voq_slice_TT.lib $(SLICE_ABSTRACT)/voq_slice_FF.lib \
+  $(TOP_BUILD)/final/voq_top.def $(TOP_BUILD)/final/voq_top.spef,$(TOP_BUILD)/6_1_fill.odb $(TOP_VIEWS)/model_sdc/voq_top_func.sdc))
+$(TOP_VIEWS)/voq_top.lef: $(TOP_BUILD)/keys/views.key | $(TOP_BUILD)/logs
+	set -o pipefail; for corner in $(TOP_VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner SLICE_LIB_TT=$(SLICE_ABSTRACT)/voq_slice_TT.lib \
+	    $(PNR_RUN) flow/top/views.tcl 2>&1 | tee $(TOP_BUILD)/logs/views_$$corner.log || exit 1; \
+	done
+
+top-views: $(TOP_VIEWS)/voq_top.lef $(patsubst constraints/%,$(TOP_VIEWS)/sdc/%,$(TOP_SDC))
