@@ -37,12 +37,21 @@ set free_pattern {free\w*\[?(\d)}
 
 # Power grid
 set rail_width 0.018
+set rail_cut_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
+set m5_strap_offset 1.5
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 10.8
+set row_end_inset 0.1
+set macro_grid_halo 0.2
+set macro_strap_offset 0.5
+set regfile_strap_width 0.312
+set regfile_strap_pitch 1.08
+set sram_strap_width 0.216
+set sram_strap_pitch 2.16
 set tap_distance 25
 
 # Placement
@@ -69,7 +78,7 @@ set macro_clock_pins {clk wclk rclk}
 
 # Repair after the tree and after global routing, in ps
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 set repair_corners {SS FF}
 
 # Routing

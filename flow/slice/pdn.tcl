@@ -1,4 +1,4 @@
-# voq_slice power grid: M1 rails, M5 and M6 straps, M5 over the macros down to their M4 pins
+# voq_slice power grid: M1 and M2 rails, M5 and M6 straps, dense M5 straps over the macros
 
 source flow/common/kit.tcl
 source flow/common/slice.tcl
@@ -12,16 +12,67 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid, whose M6 straps are the block's supply pins
+# A 0.018 um M1 rail has about 70 ohm/um, so a large clock buffer halfway between two straps lost
+# several mV on the rail alone. M2 rails over the M1 rails bring that to about 28 ohm/um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset 2.0
-add_pdn_connect -grid core -layers {M1 M5}
+
+# Straps at the row ends beside the register files
+# Rows stop at the halo of a register file, and the regular straps can miss the cut rows by up to
+# a pitch. A rail fed from one end only then carried the macro clock buffers beside the macro
+# and dropped 32 mV, so a strap pair is put just inside every row end that is not a core edge.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_left [expr { double([$core xMin]) / $dbu }]
+set pair_width [expr { 2 * $m5_strap_width + $m5_strap_spacing }]
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] > [$core xMin] } { lappend row_ends [list [expr { double([$box xMin]) / $dbu }] 1] }
+  if { [$box xMax] < [$core xMax] } { lappend row_ends [list [expr { double([$box xMax]) / $dbu }] -1] }
+}
+set gap [expr { 2 * $m5_strap_spacing }]
+foreach end [lsort -unique $row_ends] {
+  lassign $end x side
+  set left [expr { $side > 0 ? $x + $row_end_inset : $x - $row_end_inset - $pair_width }]
+
+  # A regular pair at the end serves already, and one that is too close moves the new pair inward
+  set first [expr { $core_left + $m5_strap_offset }]
+  set regular [expr { $first + round(($left - $first) / $m5_strap_pitch) * $m5_strap_pitch }]
+  if { abs($regular - $left) < $pair_width + $gap } {
+    if { $side > 0 ? $regular >= $x : $regular + $pair_width <= $x } continue
+    set left [expr { $regular + $side * ($pair_width + $gap) }]
+  }
+  add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset [expr { $left - $core_left }] -number_of_straps 1
+}
+
+# A cut every 0.54 um joins the two rails about as well as a full row of cuts. Every supply V1 cut
+# keeps signal V1s away from its corners in detailed routing, so fewer cuts leave more pin access.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $rail_cut_pitch
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros take the core M5 straps on their M4 supply bars
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo [list $halo_x $halo_y]
-add_pdn_connect -grid macros -layers {M4 M5}
+# Macro grids
+# A register file draws about 8 mA and an SRAM about 5 mA. Their own M5 straps, wider and denser
+# than the core's, take that current from the M4 supply bars up to every M6 strap above the
+# macro. The small halo keeps the core straps in the channels and beside the macros.
+define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE \
+  -halo $macro_grid_halo
+add_pdn_stripe -grid register_files -layer M5 -width $regfile_strap_width -spacing $m5_strap_spacing \
+  -pitch $regfile_strap_pitch -offset $macro_strap_offset
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE -halo $macro_grid_halo
+add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -spacing $m5_strap_spacing \
+  -pitch $sram_strap_pitch -offset $macro_strap_offset
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
