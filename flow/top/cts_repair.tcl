@@ -4,13 +4,75 @@ set ::clock_tree_built 1
 source flow/top/load.tcl
 open_stage 4_1_cts
 
+# Slice clock pins in shift
+# Shift times clk and ring_clk as one domain, and inside a slice the ring node hands data from
+# ring_clk to clk registers with only the hold margin that the slice kept for its own skew. The two
+# trees share no branch, so on-chip variation counts on the whole latency of each. The early
+# ring_clk edge at a slice must therefore come no sooner than the late clk edge at the same slice,
+# at both corners. The ring_clk tree as a whole is delayed first, while every slice pin comes too
+# early, so that the top's ring registers and the ring ports keep their place against the slices'
+# ring nodes. Each pin that is still early then gets one more buffer of its own a round. The
+# buffers are SLVT because their delay grows least from FF to SS, where the clk to ring_clk paths
+# pay for the late ring_clk edge, and they are kept from later repair.
+proc clock_at_pin {pin delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -to $pin -scenes $corner] 0]
+  return [expr {[sta::time_sta_ui [$path target_clk_arrival]] - [sta::time_sta_ui [$path target_clk_time]]}]
+}
+
+# How far the early ring_clk edge trails the late clk edge at the least, which the ring_clk to clk
+# paths need, and how far the late ring_clk edge trails the early clk edge at the most, which the
+# clk to ring_clk paths pay. The setup check of a port gives its early edge, the hold check its
+# late one.
+proc ring_clock_trail {slice} {
+  set clk_check [get_pins "$slice/in_valid"]
+  set ring_check [get_pins "$slice/ring_in_data\[0\]"]
+  set least Inf
+  set most -Inf
+  foreach corner {SS FF} {
+    set least [expr {min($least, [clock_at_pin $ring_check max $corner] - [clock_at_pin $clk_check min $corner])}]
+    set most [expr {max($most, [clock_at_pin $ring_check min $corner] - [clock_at_pin $clk_check max $corner])}]
+  }
+  return [list $least $most]
+}
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set slices [lsort [lmap inst [get_cells -filter "ref_name == voq_slice" *] { get_full_name $inst }]]
+set ring_buffers 0
+for {set round 0} {$round < 60} {incr round} {
+  set early {}
+  foreach slice $slices {
+    if {[lindex [ring_clock_trail $slice] 0] < 0.0} { lappend early $slice }
+  }
+  if {![llength $early]} break
+  if {[llength $early] == [llength $slices]} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets -of_objects [get_ports ring_clk]] \
+      -buffer_name ring_delay -net_name ring_delay]
+    set_dont_touch $buffer
+    incr ring_buffers
+  } else {
+    foreach slice $early {
+      set pin [get_pins $slice/ring_clk]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name ring_delay \
+        -net_name ring_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+      set_dont_touch $buffer
+      incr ring_buffers
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach slice $slices {
+  lassign [ring_clock_trail $slice] least most
+  puts [format "%s: ring_clk edge trails clk by %.1f to %.1f ps" $slice $least $most]
+}
+puts "ring_clk: $ring_buffers delay buffers ahead of the slice pins"
+
 # Repair
 # Setup is repaired with 50 ps in hand, because the spine wires and the clock tree read slower on
 # global routes than on the placement estimate, and the repair there has less room. The scan_en and
 # test_mode trees are repaired again for the cells that the clock tree moved, with both ports freed
 # from case analysis as in placement.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -128,12 +128,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "eco: $clock_drivers clock tree buffers resized"
 
 # scan_en and test_mode are freed from case analysis in shift mode for the electrical repair, as in
-# the earlier stages. Setup comes before hold, so that hold repair keeps what setup won.
+# the earlier stages. Setup comes before hold, so that hold repair keeps what setup won. Hold is
+# repaired to 12 ps because flat timing reads hold on the top's port paths 6 to 11 ps worse than
+# this session does: there the slices' own netlists and parasitics replace their views, and the
+# port budgets count from the mean arrival over the slices' registers too.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
-repair_hold 5
+repair_hold 12
 
 # Only new and resized cells are legalized, so that the rest of the routing stands.
 foreach inst [$block getInsts] {
