@@ -28,17 +28,8 @@ module voq_tb;
     forever #2.5 ring_clk = ~ring_clk;
   end
 
-  // Both resets fall just after time 0, so that the asynchronous clear of every reset
-  // synchronizer sees an edge whatever state a gate-level run starts from
-  initial begin
+  initial
     cycle = 0;
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    sender_rst_n = 1'b0;
-    #0.1;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-  end
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -412,10 +403,17 @@ module voq_tb;
     $finish;
   endtask
 
+  // Both resets are raised at time 0 and fall 0.1 ns later, so that the asynchronous clear of every
+  // reset synchronizer sees a falling edge whatever state a gate-level run starts from. Nothing else
+  // may drive them at time 0, because a rise and fall in one time step show the simulator no edge
+  // when the random start value is already 0.
   task automatic power_on(int sender_delay = 0);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    sender_rst_n = 1'b0;
+    #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    sender_rst_n = 1'b0;
     step(10);
     repeat (5) @(posedge ring_clk);
     @(negedge ring_clk);
