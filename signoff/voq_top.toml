@@ -2,11 +2,12 @@ include = ["signoff/voq_top.limits.toml", "flow/top/voq_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
-# The slice's routed views; CI, which places the slice only, passes its abstract instead. A trial
-# layout can replace the build folders with -D.
+# The slice's routed views and its whole sign-off run, which gives the slices' power; CI, which
+# places the slice only, passes its abstract instead. A trial layout can replace the folders with -D.
 [vars]
 slice_views = "build/slice/views"
 slice_gds = "build/slice/final/voq_slice.gds"
+slice_report = "build/signoff_full/voq_slice/report.json"
 top_build = "build/top"
 
 [files]
@@ -43,6 +44,7 @@ model = ["models/fakeregfile_64x64.v"]
 name = "voq_slice"
 lef = "$slice_views/voq_slice.lef"
 gds = "$slice_gds"
+report = "$slice_report"
 lib = { slow = "$slice_views/voq_slice_SS.lib", typical = "$slice_views/voq_slice_TT.lib", fast = "$slice_views/voq_slice_FF.lib" }
 
 [[allow]]
