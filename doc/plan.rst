@@ -864,15 +864,21 @@ the register and the wire with margin. The ring ports have 2.0 ns of a
 Power
 =====
 
-The slice grid is M1 rails with M5 and M6 straps. The M5 straps cross the
-macros to reach their M4 supply pins. The slice's supply pins are its M6
-straps. The top grid adds M7, M8 and M9 straps over the whole die and joins
-each slice at its M6 straps. M8 and M9 carry only power.
+The slice grid is M1 rails with M5 and M6 straps. M2 followpins, joined to
+the M1 rails every 0.54 um, halve the rails' resistance, and the M5 straps
+stand 5.4 um apart with an extra pair inside every row end at a macro. The
+M5 straps cross the macros to reach their M4 supply pins, with a denser
+macro grid over the register files and SRAMs. The slice's supply pins are
+its M6 straps, 10.8 um apart. The top grid adds M7, M8 and M9 straps over
+the whole die and joins each slice at its M6 straps through M7 straps
+10.88 um apart and a band of eight M7 straps over the middle of the slice.
+M8 and M9 carry only power, in 2 um straps.
 
 The top is fed from the chip's bumps on M9. VDD bumps and VSS bumps each
 stand on a regular 50 x 50 um array, with the VSS array offset by 25 um in
-x and y, which gives about 120 bumps of each over the die. Each bump is
-modelled as source points on the M9 straps under a 16 um square pad.
+x and y, which gives 136 VDD and 112 VSS bumps on the 840 x 385.6 um
+die. Each bump is modelled as source points on the M9 straps under a 16 um
+square pad.
 
 Static IR drop is limited to 3% per rail. Because a slice's drop adds to
 the drop in the top grid above it, we split the limit into 1% inside a slice
