@@ -182,3 +182,73 @@ standard-cell area without macros and taps.
      - not read yet
      - 7,019
      - top-signoff-whole-1.rst
+   * - R5, slice 200 x 162.8 um
+     - slice
+     - GDS and views
+     - +27.6 (flow)
+     - 0
+     - +3.3 (FF, flow)
+     - 0 over real capacity
+     - 0
+     - 
+     - slice-outline.rst (starting utilization 56.5%)
+   * - T5, top ECO stage after routing
+     - top
+     - GDS
+     - +11.6 (sign-off slack)
+     - 0
+     - +2.3 (FF, sign-off)
+     - 
+     - 0 router markers
+     - 
+     - top-eco.rst, scan-stitch-rtl-pins.rst
+   * - F1, first flat timing on routed parasitics
+     - both
+     - flat timing
+     - +27.6 (func SS)
+     - 0
+     - -60.5 (shift FF)
+     - 
+     - 
+     - 
+     - flat-timing.rst
+   * - R6, slice grid and V1 keep-outs (final slice)
+     - slice
+     - GDS and views
+     - +29.7 (flow), +38.5 (sign-off)
+     - 0
+     - +2.1 (FF, sign-off)
+     - 0 over real capacity
+     - 0
+     - 6,329
+     - slice-grid.rst (IR 0.42%)
+   * - T6, top grid, ring_clk balance, ECO margin 12 ps (final top)
+     - top
+     - GDS and views
+     - +12.8 (flow)
+     - 0
+     - +9.9 (flow)
+     - 
+     - 0 router markers
+     - 
+     - top-grid.rst, flat-timing.rst
+   * - F2, flat timing on R6 and T6
+     - both
+     - flat timing
+     - +13.9 (func SS)
+     - 0
+     - +9.9 (FF)
+     - 
+     - 
+     - 
+     - flat-timing.rst
+   * - W2, whole sign-off of the slice (R6)
+     - slice
+     - sign-off
+     - +38.5
+     - 0
+     - +2.1 (FF)
+     - 
+     - 0
+     - 6,329
+     - slice-signoff-whole-2.rst
