@@ -252,3 +252,13 @@ standard-cell area without macros and taps.
      - 0
      - 6,329
      - slice-signoff-whole-2.rst
+   * - W3, whole sign-off of the top (T6)
+     - top
+     - sign-off (DRC not finished)
+     - +14.8
+     - 0
+     - +7.4 (FF)
+     - 
+     - not finished
+     - 
+     - top-signoff-whole-3.rst (26 checks pass)

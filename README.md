@@ -10,7 +10,7 @@ enters and one leaves per cycle at 1.0 GHz on ASAP7.
 
 ![routed top: eight slices around the spine](doc/figures/voq_top.png)
 
-The routed top (840 x 364 um) with its eight slices, drawn from its GDS by `make pictures`
+The routed top (840 x 385.6 um) with its eight slices, drawn from its GDS by `make pictures`
 (metal layers M2 to M7; the SRAM macros have no layout in the kit and show as gaps).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -19,51 +19,67 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. Both levels reach a routed database and a GDS. The whole sign-off
-run of the slice passed 23 checks and failed on crossings and gate-level simulation (both since
-mended and rerun alone), DRC, IR drop and the record; the items below stay open. RTL freeze has not been
-declared. The figures come from the runs named in the table. The layouts and sign-off runs were built from
-the sources of commit `5278bcf`, and the testbench figures from those of commit `9765820`; the
-run records in [runs/](runs/README.rst) give each run's details.
+The design is not signed off. The slice's whole sign-off run (W2) gives SIGNOFF PASS. The top's
+whole run (W3) passed all 26 checks that it finished, among them slack, electrical, clocks, IR drop,
+LVS, routing, gate-level simulation and equivalence, and its DRC deck had read 282 of 656 windows
+when the session ended the run, so the top's DRC, its record and the check of the slice's own run
+stay open. The slice's run was made at commit `db850ac` and the top's at `db2f348`, which differ
+only in run records; the slice layout is unchanged since `c4651d5` and the top layout since
+`0a8c886`, and the testbench figures come from the same runs. The run records in
+[runs/](runs/README.rst) give each run's details.
+
+RTL freeze is declared at commit `7735340`: `rtl/` has not changed since, and the runs of this
+pass called for no RTL change. Any later RTL change needs a reason from a report, a review
+finding or a failing test, and the parity ECO goes in as a patch in `eco/` on the frozen design.
+The frozen outline is 200 x 162.8 um for the slice and 840 x 385.6 um for the top.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +44.8 ps, top +46.1 ps | sign-off slack on routed slice R4 and top T4 |
-| Hold at SS and FF, 10 ps | slack >= 0 | slice +0.2 ps; top -12.1 ps at FF on 125 scan hops (open) | same |
-| Flat timing across both levels, extracted parasitics | slack >= 0 | not run on routed parasitics (open) | |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +38.5 ps; top +14.8 ps | whole sign-off runs W2 (slice) and W3 (top) |
+| Hold at SS and FF, 10 ps | slack >= 0 | slice +2.1 ps; top +7.4 ps at FF | whole sign-off runs W2 (slice) and W3 (top) |
+| Flat timing across both levels, extracted parasitics, func and shift | slack >= 0 | setup +13.9 ps at SS; hold +9.9 ps at FF, +27.4 ps at SS | `make flat-timing`, F2 |
 | Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | testbench `test=workload` |
 | Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | testbench `test=workload` |
-| Dequeue loop slack kept for the parity ECO | >= 150 ps | +323.9 ps | routed slice R4, SS |
-| Slice starting utilization | 56% | 60.6% at the floorplan (open), 63.5% placed, 65.6% routed | check-targets, slice R4 |
-| Channels between slices | <= 12 um | 10 um | top floorplan |
-| Layers | slice to M6, top to M7, M8 and M9 power only | as set in the flow; the sign-off routing check has not run | |
-| SLVT share of cells | <= 35% per level | slice 7.2%, top 12.3% | routed slice R4, top T4 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 4.65% VDD, 4.51% VSS; top 6.79% VDD, 7.39% VSS (both open) | whole sign-off runs |
-| Cells | slice about 25,000, top about 16,000 (estimates) | slice 29,949 synthesized at 48 streams, 39,802 routed; top 22,426 synthesized, 50,765 routed | slice-trial-synthesis, T4 |
-| Mutants caught | 85% of 30, 70% of 20 control | top 97% and 90%; slice level passes too | sign-off mutants |
-| Line and branch coverage | 90% | 100% of lines, 99.7% of branches | sign-off coverage |
-| DRC and LVS | no class beyond a stock block's | slice: LVS passes, DRC has 18 V1.S.3 markers (open); top: LVS fails on an outdated slice GDS (open) | whole sign-off runs |
-| Power (slice, workload) | | 65.4 mW (estimate, typical-only SRAM power) | whole sign-off run of the slice |
+| Dequeue loop slack kept for the parity ECO | >= 150 ps | +411.1 ps | routed slice, SS |
+| Slice starting utilization | 56% | 56.5% at the floorplan, 61.5% routed | `make check-targets` |
+| Channels between slices | <= 12 um | 10 um | `make check-targets` |
+| Layers | slice to M6, top to M7, M8 and M9 power only | slice M6, top M7 for signals | `make check-targets`, sign-off routing |
+| SLVT share of cells | <= 35% per level | slice 5.2%, top 6.2% | `make check-targets` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.42% VDD, 0.40% VSS; top 1.35% VDD, 1.34% VSS | sign-off ir, W2 and W3 |
+| Clock-tree slew at every tree pin (our own check) | 60 ps at TT | slice 45.3 ps; top 118.8 ps at the ring_clk port's first buffer (open), 38.0 ps at register and macro pins | `make check-clock-slew` |
+| Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,863 routed; top 53,075 routed | sign-off size, check-targets |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 100% of 30 and 100% of 20; top passes | sign-off mutants, W2 and W3 |
+| Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top passes | sign-off coverage, W2 and W3 (in CI) |
+| DRC and LVS | no class beyond a stock block's | slice: both pass; top: LVS passes, DRC not finished (282 of 656 windows read, open) | sign-off drc, lvs |
+| Power (slice, workload) | | 65.3 mW (estimate, typical-only SRAM power) | slice W2 |
 
 `STREAMS` is 48, the allowed value nearest 25,000 cells per slice. Slice timing at the top rests on
 the slice's Liberty views, and the SRAM views are typical-only with a 10% derate, so those figures
-are estimates.
+are estimates. Flat timing reads the real netlists and parasitics of both levels.
 
-Closed: the specification and interface (doc/), the review table, the Murphi models (`make
-model`), full-size RTL of both levels with `STREAMS` set from trial synthesis, the self-checking
-testbench with its twelve runs, constraints by mode for both levels, the flow of both levels from
-synthesis to GDS, and CI. Our own checks (`make check-targets check-clock-slew scan-shift four-state`)
-pass for the scan shift through all 4 slice chains and 8 top chains, the four-state reset run, the
-channels, SLVT share and routing layers. Open: every row marked open above, the slice's starting
-utilization (60.6% against 56%), the top's inner clock-tree slew (139 ps at TT), flat timing on
-routed parasitics, RTL freeze and the parity ECO. Open items of the sign-off are listed in [signoff/pending](signoff/pending).
+Closed: the specification and interface (doc/), the review table, the Murphi models (`make model`),
+full-size RTL of both levels with `STREAMS` set from trial synthesis, the self-checking testbench
+with its twelve runs, constraints by mode for both levels, the flow of both levels from synthesis to
+GDS with a scripted ECO stage on the routed top, the hand-off views of both levels (`make views`),
+flat timing, RTL freeze, and CI with coverage. Our own checks pass for the scan shift through all 4
+slice chains and 8 top chains, the four-state reset run, flat timing, utilization, channels, SLVT
+share and routing layers. The clock-tree slew check judges every tree pin against 60 ps at TT and
+reports SS and FF as well. `make signoff` was not run as one command: its parts (both layouts from a
+clean worktree, both whole runs and our own checks) were run one by one.
+
+Open: the top's `ring_clk` port slew in our own clock-tree check (the pin is on the south edge, 163
+um of wire from the first row of the spine), the top's DRC, record and levels checks, which its
+whole run did not reach, and the parity ECO. Open items of the sign-off are listed in
+[signoff/pending](signoff/pending).
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function and mutants of both levels, the slice flow through global placement with equivalence and the floorplan check, the top's placement, and the early constraint checks of both levels; about 30 minutes, most of it the mutants |
-| `make signoff` | every level to GDS, then the whole sign-off of the slice and of the top (outside CI) |
+| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, and the early constraint checks of both levels; about 30 minutes, most of it the mutants |
+| `make signoff` | every level to GDS, the whole sign-off of the slice and then of the top, and our own checks (outside CI); fails unless both levels give SIGNOFF PASS and every own check passes |
+| `make views` | the hand-off views of both levels: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC, under `build/slice/views`, `build/slice/final`, `build/top/views` and `build/top/final` |
+| `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
 | `make slice` | slice synthesis, floorplan, placement with scan, views, equivalence, floorplan check |
 | `make top-place top-check` | top synthesis with the slice views, floorplan, placement, checks |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
