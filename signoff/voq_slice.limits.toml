@@ -35,3 +35,8 @@ name = ["clk", "ring_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Frozen outline at RTL freeze: 200 x 162.8 um, the 56% starting utilization around the thirteen macros
+[[goal]]
+figure = "die_area_um2"
+max = 32560.5

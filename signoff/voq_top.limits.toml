@@ -70,3 +70,8 @@ min = 504.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 16
+
+# Frozen outline at RTL freeze: 840 x 385.6 um, eight slices, 10 um channels and the 50 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 323904.5
