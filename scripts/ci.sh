@@ -7,24 +7,35 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+rm -f "$out"/*.status
+
+steps="top_function slice_function slice_flow slice_equivalence slice_floorplan slice_early top_placement top_early"
+
+# Cores
+# Three lanes run side by side and their thread counts add up to 15 cores. The top's mutants set
+# the length of the whole run, so the top's function run gets 9 of them. The slice's layout scripts
+# and the equivalence checker take 4 threads of their own, and the top's steps follow them.
+top_cores=9
+slice_cores=2
+flow_threads=4
+flow=(make TOOL_THREADS=$flow_threads TOP_THREADS=$flow_threads)
 
 step() {
   local name="$1"
   shift
   local log="$out/$name.log"
   local start=$SECONDS
+  local result
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo PASS > "$out/$name.status"
+    result="PASS  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -15 "$log" | sed 's/^/      /'
+    echo FAIL > "$out/$name.status"
+    result="FAIL  $name ($((SECONDS - start)) s), last lines of $log:
+$(tail -15 "$log" | sed 's/^/      /')"
   fi
+  # Lanes finish in any order: print each step's lines in one piece
+  { flock 9; printf '%s\n' "$result"; } 9> "$out/print.lock"
 }
 
 # A signoff run passes here when it exits 0 and its verdict is not FAIL or ERROR
@@ -36,14 +47,48 @@ signoff_step() {
   [ "$status" -eq 0 ] && tail -1 "$log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step top_function signoff_step top_function signoff/voq_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
-step slice_function signoff_step slice_function signoff/voq_slice.toml --only lock,design,bench --out "$out/slice_function"
-step slice_flow make slice-place
-step slice_equivalence make slice-equivalence
-step slice_floorplan make slice-check
-step slice_early signoff_step slice_early signoff/voq_slice.toml --early build/slice/6_scan_stitch.def --out "$out/slice_early"
-step top_placement make slice-abstract top-place
-step top_early signoff_step top_early signoff/voq_top.toml -D slice_views=build/slice/abstract --early build/top/3_3_place.def --out "$out/top_early"
+# Function of both levels, beside the flow
+step top_function signoff_step top_function signoff/voq_top.toml -j $top_cores \
+  --only lock,design,bench,coverage,mutants --out "$out/top_function" &
+top_function=$!
+step slice_function signoff_step slice_function signoff/voq_slice.toml -j $slice_cores \
+  --only lock,design,bench --out "$out/slice_function" &
+slice_function=$!
+
+# Slice placement
+step slice_flow "${flow[@]}" slice-place
+
+# Slice checks, then the top's placement and early run
+# These make calls stay in one lane, because two of them at once would both rewrite the slice's
+# stamp files.
+(
+  step slice_equivalence "${flow[@]}" slice-equivalence
+  step slice_floorplan "${flow[@]}" slice-check
+  step top_placement "${flow[@]}" slice-abstract top-place
+  step top_early signoff_step top_early signoff/voq_top.toml -j $flow_threads -D slice_views=build/slice/abstract \
+    --early build/top/3_3_place.def --out "$out/top_early"
+) &
+layout=$!
+
+# Slice early run, on the cores of the slice's function run
+wait $slice_function
+step slice_early signoff_step slice_early signoff/voq_slice.toml -j $slice_cores \
+  --early build/slice/6_scan_stitch.def --out "$out/slice_early"
+
+wait $layout $top_function
+
+passed=0
+failed=0
+for name in $steps; do
+  case $(cat "$out/$name.status" 2>/dev/null) in
+    PASS) passed=$((passed + 1)) ;;
+    FAIL) failed=$((failed + 1)) ;;
+    *)
+      failed=$((failed + 1))
+      echo "FAIL  $name did not finish"
+      ;;
+  esac
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
