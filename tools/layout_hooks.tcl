@@ -16,5 +16,5 @@ proc repair_hold { margin } {
 # Keep nets to a range of routing layers, in both routers. One macro clock wire took 35 um of M3
 # once, which doubled its slew.
 proc keep_net_layers { nets layers } {
-  set_net_routing -layers $layers {*}$nets
+  set_net_routing -layers $layers $nets
 }
