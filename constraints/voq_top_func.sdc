@@ -6,6 +6,9 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
 
+# Clock tree slew, every tree pin at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # Test controls
 # Functional mode runs with scan off, so the chains are idle and every reset synchronizer is in use.
 set_case_analysis 0 [get_ports scan_en]

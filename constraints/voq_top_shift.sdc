@@ -8,6 +8,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
 
+# Clock tree slew, every tree pin at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # Test controls
 # In shift every flop takes its scan input, every clock gate is open and the reset synchronizers
 # are bypassed by their ports.

@@ -674,6 +674,19 @@ on this. ``ring_clk`` has a small tree of its own. The wide data registers
 (egress buffer and output FIFO entries) are clock gated through
 ``voq_clock_gate``, and every gate is enabled by ``scan_en`` in shift.
 
+Every pin of both clock trees (buffers, clock gates, register and macro
+clock pins) is held to 60 ps of slew at every corner and in both modes. Each
+level's constraints state this once, as ``set_max_transition -clock_path
+60``, and ``make signoff`` reads the slew at every tree pin of the routed
+layouts at SS, TT and FF and fails where one is over. 60 ps is 6% of the
+``clk`` period and the bar that sign-off puts on clock pins at the typical
+corner. We build the trees to meet it at SS, where every cell and wire is
+slowest, so the faster corners follow. Two places need care. A regfile has
+a write and a read clock pin, and each pin gets a clock buffer of its own.
+``ring_clk`` enters at the south edge, about 163 um of wire below the spine,
+so the port drives a buffer in a pocket of rows beside its pin (see the
+floorplan) and that buffer drives the long net on wide wires.
+
 Scan
 ====
 
@@ -718,6 +731,9 @@ every slice has its pins on the edge that faces the spine.
      - north edge, above the middle channel
    * - ``ring_*`` and test pins
      - south edge
+   * - ring clock pocket
+     - 13 rows in the south margin, 50 um wide under the middle channel,
+       for the ``ring_clk`` port buffer
 
 Slice size
 ----------

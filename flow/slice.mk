@@ -84,8 +84,9 @@ $(eval $(call slice_stage,cts,7_cts.odb,$(SLICE_DIR)/6_scan_stitch.odb))
 $(eval $(call slice_hold_stage,7_shift_hold,7_cts))
 $(eval $(call slice_stage,global_route,8_global_route.odb,$(SLICE_DIR)/7_shift_hold.odb))
 $(eval $(call slice_hold_stage,8_shift_hold,8_global_route))
-$(eval $(call slice_stage,detailed_route,9_detailed_route.odb,$(SLICE_DIR)/8_shift_hold.odb))
-$(eval $(call slice_stage,finish,final/voq_slice.odb,$(SLICE_DIR)/9_detailed_route.odb))
+$(eval $(call slice_stage,detailed_route,9_detailed_route.odb,$(SLICE_DIR)/8_shift_hold.odb flow/slice/route_setup.tcl))
+$(eval $(call slice_stage,route_eco,10_route_eco.odb,$(SLICE_DIR)/9_detailed_route.odb))
+$(eval $(call slice_stage,finish,final/voq_slice.odb,$(SLICE_DIR)/10_route_eco.odb))
 
 # Placement timing, one session for each mode
 $(SLICE_DIR)/report.md5: $(SLICE_DIR)/6_scan_stitch.odb flow/slice/report.tcl $(SLICE_COMMON) FORCE

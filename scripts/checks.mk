@@ -55,14 +55,14 @@ check-clock-slew:
 # Top chain k runs through the four chains of slice k and then through its own share of the top's flops.
 SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
 SLICE_CHAINS := $(BUILD)/slice/reports/scan_chains.txt
-TOP_STITCH_LOG := $(BUILD)/top/logs/3_2_stitch.log
+TOP_CHAINS := $(BUILD)/top/reports/scan_chains.txt
 
 scan-shift:
-	$(call checks_need,$(CHECK_SLICE_FINAL)/voq_slice.v $(CHECK_TOP_FINAL)/voq_top.v $(SLICE_CHAINS) $(TOP_STITCH_LOG))
+	$(call checks_need,$(CHECK_SLICE_FINAL)/voq_slice.v $(CHECK_TOP_FINAL)/voq_top.v $(SLICE_CHAINS) $(TOP_CHAINS))
 	@mkdir -p $(SCAN_SHIFT_DIR)/voq_top
 	@slice_flops=$$(awk '$$1 == "chain" && $$3 == "length" { total += $$4 } END { print total }' $(SLICE_CHAINS)); \
 	  awk -v slice=$$slice_flops '/^chain [0-9]+: [0-9]+ top flops/ { print "chain", $$2 + 0, "length", $$3 + slice }' \
-	  $(TOP_STITCH_LOG) > $(SCAN_SHIFT_DIR)/voq_top/chains.txt
+	  $(TOP_CHAINS) > $(SCAN_SHIFT_DIR)/voq_top/chains.txt
 	SCAN_SHIFT_THREADS=$(CHECKS_THREADS) scripts/scan_shift/run.sh voq_slice $(SCAN_SHIFT_DIR)/voq_slice \
 	  $(CHECK_SLICE_FINAL)/voq_slice.v $(SLICE_CHAINS)
 	SCAN_SHIFT_THREADS=$(CHECKS_THREADS) scripts/scan_shift/run.sh voq_top $(SCAN_SHIFT_DIR)/voq_top \

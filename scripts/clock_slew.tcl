@@ -1,4 +1,4 @@
-# Slew at every pin of the routed clock trees, both modes at one corner a session
+# Slew at every pin of the routed clock trees against the constraints' clock path limit, both modes at one corner a session
 
 source flow/common/kit.tcl
 
@@ -6,9 +6,23 @@ set level $::env(SLEW_LEVEL)
 set corner $::env(SLEW_CORNER)
 set out $::env(SLEW_OUT)
 set modes {func shift}
-# The sign-off's clock-pin bar for ASAP7 at the typical corner, in ps
-set limit 60.0
 file mkdir $out
+
+# The limit is the one that each mode's constraints set on clock paths, in ps
+proc clock_path_limit {level mode} {
+  set files [list constraints/${level}_$mode.sdc]
+  if { $level eq "voq_slice" } { lappend files constraints/voq_slice_common.sdc }
+  set limits {}
+  foreach file $files {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if { [regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s} $line -> value] } { lappend limits $value }
+    }
+    close $channel
+  }
+  if { [llength $limits] != 1 } { error "$level $mode: expected one set_max_transition -clock_path in $files, found [llength $limits]" }
+  return [lindex $limits 0]
+}
 
 # Routed design with its parasitics
 if { $level eq "voq_slice" } {
@@ -88,6 +102,7 @@ foreach mode $modes {
     puts $summary $line
   }
 
+  set limit [clock_path_limit $level $mode]
   set worst 0.0
   set worst_pin none
   set worst_sink 0.0
@@ -102,7 +117,7 @@ foreach mode $modes {
     if { [dict exists $sinks $name] && $slew > $worst_sink } { set worst_sink $slew }
     if { $slew > $limit } { lappend over [format "%s %.1f" $name $slew] }
   }
-  set ok [expr { $unmeasured == 0 && ($corner ne "TT" || [llength $over] == 0) }]
+  set ok [expr { $unmeasured == 0 && [llength $over] == 0 }]
   if { !$ok } { incr failures }
   set line [format "%s  %s %s %s  worst clock slew %.1f ps at %s, %d pins over %.0f ps, %.1f ps at register and macro clock pins, %d pins without slew" \
     [expr { $ok ? {pass} : {FAIL} }] $level $mode $corner $worst $worst_pin [llength $over] $limit $worst_sink $unmeasured]

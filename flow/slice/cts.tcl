@@ -16,11 +16,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Macro clock buffers
-# Each macro gets a clock buffer of its own, which the tree builder then balances as a sink
+# Each macro clock pin gets a clock buffer of its own (a regfile has two), which the tree builder then balances as a sink
 # together with the delay behind it. A payload macro's pin sits at its top, in the pin channel
 # 40 to 84 um above the nearest row, so its buffer stands at the macro's foot and drives that
 # wire at five times the width (the next width that the layers allow). With the macros hung
-# straight on the tree, their 25 fF pins at the end of plain wires saw slews of 170 to 226 ps.
+# straight on the tree, their 25 fF pins at the end of plain wires saw slews of 170 to 226 ps. One
+# buffer for both pins of a regfile reached 64 ps at SS.
 proc centre { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
@@ -44,7 +45,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if { [[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL" } continue
     if { [$iterm getNet] ne $clock_net } { error "[$inst getName] is clocked by [[$iterm getNet] getName], not by the clk port" }
-    if { ![dict exists $macro_buffers $inst] } {
+    set key "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { ![dict exists $macro_buffers $key] } {
       lassign [centre [$iterm getBBox]] x y
       if { [row_distance $x $y] > 10 * $dbu } { set y [expr { [[$inst getBBox] yMin] - 3 * $dbu }] }
       set index [dict size $macro_buffers]
@@ -56,10 +58,10 @@ foreach inst [$block getInsts] {
       [$buffer findITerm A] connect $clock_net
       [$buffer findITerm Y] connect $net
       assign_ndr -ndr macro_clock -net [$net getName]
-      dict set macro_buffers $inst $buffer
+      dict set macro_buffers $key $buffer
     }
     $iterm disconnect
-    $iterm connect [[[dict get $macro_buffers $inst] findITerm Y] getNet]
+    $iterm connect [[[dict get $macro_buffers $key] findITerm Y] getNet]
   }
 }
 detailed_placement

@@ -4,7 +4,7 @@ source flow/common/kit.tcl
 source flow/common/slice.tcl
 source flow/common/views.tcl
 set_thread_count $threads
-read_db $build/9_detailed_route.odb
+read_db $build/10_route_eco.odb
 
 filler_placement $fill_cells
 check_placement
