@@ -45,6 +45,48 @@ repair_clock_nets -max_wire_length 70
 # Port budgets behind the tree
 set ::clock_tree_built 1
 load_constraints
+
+# Fault capture registers
+# The fault sideband has the largest input delay of the top (550 ps), counted from the mean clk
+# arrival, so its capture registers must not be clocked ahead of that mean. A tree that reaches them
+# more than 10 ps early gets a delay tap of their own, RVT buffers in series ahead of their clock
+# pins (about 24 ps each at SS), one a round, until they are within 10 ps of the mean. The tap never
+# goes past the mean: the short enable paths from flt_valid then fail hold at FF, and their hold
+# buffers cost more setup at SS than the later edge gains. The buffers are kept from later repair.
+proc clock_midway {data_pin} {
+  set edges {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -to $data_pin] 0]
+    lappend edges [expr {[sta::time_sta_ui [$path target_clk_arrival]] - [sta::time_sta_ui [$path target_clk_time]]}]
+  }
+  return [expr {([lindex $edges 0] + [lindex $edges 1]) / 2}]
+}
+
+set fault_data_pins [get_fanout -from [get_ports flt_*] -endpoints_only -flat]
+set fault_clock_pins [get_pins -of_objects [get_cells -of_objects $fault_data_pins] -filter is_register_clock]
+set tap_x 0
+set tap_y 0
+foreach pin $fault_clock_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  incr tap_x $x
+  incr tap_y $y
+}
+set tap_location [lmap sum [list $tap_x $tap_y] { ord::dbu_to_microns [expr {$sum / [llength $fault_clock_pins]}] }]
+
+estimate_parasitics -placement
+set fault_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  set mean [mean_clock_arrival clk]
+  set arrival [tcl::mathfunc::min {*}[lmap pin $fault_data_pins { clock_midway $pin }]]
+  puts [format "fault capture clock: %.1f ps against a mean of %.1f ps, %d delay buffers" $arrival $mean $fault_buffers]
+  if {$arrival >= $mean - 10.0} break
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $fault_clock_pins -buffer_name fault_clock_delay \
+    -net_name fault_clock_delay -location $tap_location]
+  set_dont_touch $buffer
+  incr fault_buffers
+  estimate_parasitics -placement
+}
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

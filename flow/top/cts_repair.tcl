@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/top/load.tcl
-open_stage 4_1_cts
+open_stage 4_1_reorder
 
 # Slice clock pins in shift
 # Shift times clk and ring_clk as one domain, and inside a slice the ring node hands data from
@@ -35,10 +35,37 @@ proc ring_clock_trail {slice} {
   return [list $least $most]
 }
 
+# ring_clk port buffer
+# The port drives only the short net to a buffer in the ring clock pocket beside its pin, and that
+# buffer drives the 163 um up the middle channel to the spine on wide wires. The delay buffers below
+# go in behind it, at the spine end of that wire.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+set pocket_y Inf
+set spine_y Inf
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {[string match ring_pocket_* [$row getName]]} {
+    set pocket_y [expr {min($pocket_y, $y)}]
+  } else {
+    set spine_y [expr {min($spine_y, $y)}]
+  }
+}
+set pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set port_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [get_ports ring_clk]] \
+  -buffer_name ring_clk_port -net_name ring_clk_trunk \
+  -location [list $pin_x [expr {[ord::dbu_to_microns $pocket_y] + 1.0}]]]
+set ring_trunk [get_nets -of_objects [get_pins [get_full_name $port_buffer]/Y]]
+create_ndr -name ring_trunk -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5:M7 0.072}
+assign_ndr -ndr ring_trunk -net [get_full_name $ring_trunk]
+set spine_entry [list $pin_x [expr {[ord::dbu_to_microns $spine_y] + 0.5}]]
+
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set slices [lsort [lmap inst [get_cells -filter "ref_name == voq_slice" *] { get_full_name $inst }]]
 set ring_buffers 0
+set delay_buffers {}
 for {set round 0} {$round < 60} {incr round} {
   set early {}
   foreach slice $slices {
@@ -46,9 +73,9 @@ for {set round 0} {$round < 60} {incr round} {
   }
   if {![llength $early]} break
   if {[llength $early] == [llength $slices]} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets -of_objects [get_ports ring_clk]] \
-      -buffer_name ring_delay -net_name ring_delay]
-    set_dont_touch $buffer
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net $ring_trunk \
+      -buffer_name ring_delay -net_name ring_delay -location $spine_entry]
+    lappend delay_buffers $buffer
     incr ring_buffers
   } else {
     foreach slice $early {
@@ -56,7 +83,7 @@ for {set round 0} {$round < 60} {incr round} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name ring_delay \
         -net_name ring_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-      set_dont_touch $buffer
+      lappend delay_buffers $buffer
       incr ring_buffers
     }
   }
@@ -67,6 +94,9 @@ foreach slice $slices {
   puts [format "%s: ring_clk edge trails clk by %.1f to %.1f ps" $slice $least $most]
 }
 puts "ring_clk: $ring_buffers delay buffers ahead of the slice pins"
+# Later repair keeps off the port buffer and the delay buffers. They are marked only here, because
+# the resizer inserts no buffer next to a marked cell.
+set_dont_touch [concat $port_buffer $delay_buffers]
 
 # Repair
 # Setup is repaired with 50 ps in hand, because the spine wires and the clock tree read slower on

@@ -54,6 +54,7 @@ proc report_modes {name} {
 # Setup repair on global routes resizes and adds clock buffers, and some come out too weak for the
 # 60 ps that every tree pin must meet at SS. Every tree buffer whose net reaches 50 ps here takes
 # the root cell instead, and the search runs again for the nets above, which the larger inputs load.
+# The ring_clk port and delay buffers keep their cells, since their delay is what cts_repair set.
 proc weak_clock_drivers {limit strong} {
   set block [ord::get_db_block]
   set nets [lmap port {clk ring_clk} { [$block findBTerm $port] getNet }]
@@ -79,9 +80,11 @@ proc weak_clock_drivers {limit strong} {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
       }
     }
-    if {$driver ne "" && $worst > $limit && [regexp {^BUF} [[$driver getMaster] getName]] \
-        && [[$driver getMaster] getName] ne $strong} {
+    if {$driver eq "" || $worst <= $limit || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    if {[[$driver getMaster] getName] ne $strong && ![$driver isDoNotTouch]} {
       lappend weak $driver
+    } else {
+      lappend ::slow_clock_nets $net
     }
   }
   return $weak
@@ -120,12 +123,33 @@ global_route -start_incremental
 
 set clock_drivers 0
 for {set pass 0} {$pass < 3} {incr pass} {
+  set slow_clock_nets {}
   set weak [weak_clock_drivers 50.0 BUFx12f_ASAP7_75t_L]
   if {![llength $weak]} break
   foreach inst $weak { replace_cell [$inst getName] BUFx12f_ASAP7_75t_L }
   incr clock_drivers [llength $weak]
 }
 puts "eco: $clock_drivers clock tree buffers resized"
+
+# A net that is still over 50 ps behind the root cell, or behind a buffer that keeps its cell, gets a
+# root cell of its own beside its sinks. The ring_clk tree's wire buffers stand up to 70 um apart, and
+# a 68 um wire to three root cells reached 64 ps at SS.
+foreach net $slow_clock_nets {
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location $location \
+    -buffer_name clock_split -net_name clock_split
+}
+puts "eco: [llength $slow_clock_nets] clock nets split at their sinks"
 
 # scan_en and test_mode are freed from case analysis in shift mode for the electrical repair, as in
 # the earlier stages. Setup comes before hold, so that hold repair keeps what setup won. Hold is

@@ -34,8 +34,15 @@ set edge_clearance 0.4
 set block [ord::get_db_block]
 set rows_low [ord::microns_to_dbu [expr {$spine_low + $edge_clearance}]]
 set rows_high [ord::microns_to_dbu [expr {$spine_high - $edge_clearance}]]
+set pocket_low [ord::microns_to_dbu 1.0]
+set pocket_high [ord::microns_to_dbu [expr {$edge_margin - $edge_clearance}]]
+set row_site [[lindex [$block getRows] 0] getSite]
+set pocket_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMin] >= $pocket_low && [$box yMax] <= $pocket_high} {
+    lappend pocket_rows [list [$box yMin] [$row getOrient]]
+  }
   if {[$box yMin] < $rows_low || [$box yMax] > $rows_high} {
     odb::dbRow_destroy $row
   }
@@ -80,6 +87,24 @@ foreach name [lsort -dictionary $slices] {
 }
 
 check_slices
+
+# Ring clock pocket
+# ring_clk enters at the south edge below the middle channel, about 163 um of wire from the spine.
+# A short block of rows in the south margin under that channel lets the port drive a buffer beside
+# its pin, and that buffer drives the long net. The rows keep the die's row pattern and stay 0.4 um
+# clear of the south slices. They start 1 um above the die edge, because the supply vias of a rail
+# any lower come within M5 spacing of the 0.5 um south pins.
+set pocket_width 50.0
+set pocket_centre [expr {$column_x0 + 2 * $slice_width + 1.5 * $channel}]
+set site_width [$row_site getWidth]
+set pocket_x [expr {[ord::microns_to_dbu [expr {$pocket_centre - $pocket_width / 2}]] / $site_width * $site_width}]
+set pocket_sites [expr {[ord::microns_to_dbu $pocket_width] / $site_width}]
+foreach row $pocket_rows {
+  lassign $row y orient
+  odb::dbRow_create $block ring_pocket_[llength [$block getRows]] $row_site $pocket_x $y $orient HORIZONTAL $pocket_sites $site_width
+}
+puts [format "ring clock pocket: %d rows, x %.2f to %.2f um" [llength $pocket_rows] [ord::dbu_to_microns $pocket_x] \
+  [ord::dbu_to_microns [expr {$pocket_x + $pocket_sites * $site_width}]]]
 
 # Routing layers
 set_routing_layers -signal M2-M7 -clock M4-M7

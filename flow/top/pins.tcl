@@ -5,14 +5,20 @@ open_stage 2_1_floorplan
 
 set block [ord::get_db_block]
 
-# Spine and channels, from the rows and the slices
-set spine_low Inf
-set spine_high -Inf
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set spine_low [expr {min($spine_low, [ord::dbu_to_microns [$box yMin]])}]
-  set spine_high [expr {max($spine_high, [ord::dbu_to_microns [$box yMax]])}]
+# Spine and channels, from the slices, less the rows' clearance
+set spine_low -Inf
+set spine_high Inf
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_high [expr {min($spine_high, [ord::dbu_to_microns [$box yMin]])}]
+  } else {
+    set spine_low [expr {max($spine_low, [ord::dbu_to_microns [$box yMax]])}]
+  }
 }
+set spine_low [expr {$spine_low + 0.4}]
+set spine_high [expr {$spine_high - 0.4}]
 set north_edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {

@@ -25,6 +25,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Repair
+# Repeaters here are BUFx4 or larger. Repeaters of BUFx2 and BUFx3 at 50 to 100 um apart leave edges
+# over the 71 ps that the router's repair behind the global route allows on nets among the slices,
+# and that repair then splits almost every such segment once more.
+set_dont_use {BUFx2_* BUFx3_*}
+
 # scan_en and test_mode reach every scan flop and clock gate. Under case analysis the timer gives
 # their nets no real slew, so repair_design sees them only while they are free. The 10% slew margin
 # covers the routes, which left the scan_en tree up to 15% over the limit at SS.
