@@ -24,27 +24,31 @@ test:
 # (outside CI). Every part runs, and the target fails unless both levels give SIGNOFF PASS and
 # every check of our own passes.
 SIGNOFF_OUT := $(BUILD)/signoff_full
+# --record after a change that moves the figures, so that runs/signoff.csv takes them
+SIGNOFF_FLAGS ?=
 
 .PHONY: layouts signoff views pictures
 # The top takes the slice's routed views only if they exist when make reads top.mk, so the slice
-# is built by a make call of its own first.
+# is built by a make call of its own first. This make exported the abstract's paths when it read
+# top.mk before the views existed, so the later calls start without them.
+NEXT_MAKE := env -u SLICE_LEF -u SLICE_LIB_SS -u SLICE_LIB_FF $(MAKE) --no-print-directory
 layouts:
 	$(MAKE) --no-print-directory slice-backend
-	$(MAKE) --no-print-directory top-final top-gds
+	$(NEXT_MAKE) top-final top-gds
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in voq_slice voq_top; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level | tee $(SIGNOFF_OUT)/$$level.txt; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level | tee $(SIGNOFF_OUT)/$$level.txt; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(NEXT_MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC
 views: layouts
-	$(MAKE) --no-print-directory top-views
+	$(NEXT_MAKE) top-views
 
 # Small layout pictures for the documents (generated from the GDS)
 pictures: layouts

@@ -131,10 +131,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "eco: $clock_drivers clock tree buffers resized"
 
-# A net that is still over 50 ps behind the root cell, or behind a buffer that keeps its cell, gets a
-# root cell of its own beside its sinks. The ring_clk tree's wire buffers stand up to 70 um apart, and
-# a 68 um wire to three root cells reached 64 ps at SS.
+# A net with several sinks that is still over 50 ps behind the root cell, or behind a buffer that
+# keeps its cell, gets a root cell of its own beside its sinks. The ring_clk tree's wire buffers stand
+# up to 70 um apart, and a 68 um wire to three root cells reached 64 ps at SS. A net with one sink
+# gains nothing from this.
 foreach net $slow_clock_nets {
+  if {[llength [$net getITerms]] < 3} continue
   set loads {}
   set x 0
   set y 0
