@@ -18,3 +18,9 @@ proc repair_hold { margin } {
 proc keep_net_layers { nets layers } {
   set_net_routing -layers $layers $nets
 }
+
+# No crosstalk repair. No limit of the design asks for it, and at the top it split about 9,000 spine
+# nets for edges over 71 ps beside their neighbours.
+proc skip_crosstalk_repair {} {
+  set_signoff_parts -noise_cures 0
+}
