@@ -107,7 +107,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 50
-repair_hold 5
+repair_hold_slvt 5
 
 # Legal placement
 detailed_placement

@@ -162,7 +162,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
-repair_hold 12
+repair_hold_slvt 12
 
 # Only new and resized cells are legalized, so that the rest of the routing stands.
 foreach inst [$block getInsts] {

@@ -5,6 +5,10 @@ source flow/top/load.tcl
 load_libs
 read_db $build/4_2_repair.odb
 
+# Repair from here on keeps to the limits of the design and does not buffer against crosstalk, which
+# none of them asks for. With it, the repair below put 8,655 buffers into 8,593 spine nets.
+skip_crosstalk_repair
+
 # Modes
 # Scan shift hops between the slices' and the spine's trees are timed for hold only in shift mode,
 # so both modes are loaded and hold is repaired in both.
@@ -43,7 +47,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 20
-repair_hold 0
+repair_hold_slvt 0
 detailed_placement
 global_route -end_incremental
 

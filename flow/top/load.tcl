@@ -32,6 +32,18 @@ proc load_libs {} {
   set_dont_use $dont_use
 }
 
+# Hold repair with SLVT buffers only. Their delay grows least from FF, where hold binds, to SS, where
+# setup pays for the same cells. On the fault sideband's port paths, whose clock edges get no common
+# path credit, RVT hold buffers took about 100 ps at SS and left setup at -6 ps.
+proc repair_hold_slvt {margin} {
+  global dont_use
+  set slower {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+  set_dont_use $slower
+  repair_hold $margin
+  unset_dont_use $slower
+  set_dont_use $dont_use
+}
+
 # A query in the SDC that finds nothing stops the stage, as sign-off would fail it later. The SDC reader
 # runs each line at level 0, so only queries made straight from the file are held to this.
 proc read_sdc_strict {file} {
