@@ -132,26 +132,40 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "eco: $clock_drivers clock tree buffers resized"
 
 # A net with several sinks that is still over 50 ps behind the root cell, or behind a buffer that
-# keeps its cell, gets a root cell of its own beside its sinks. The ring_clk tree's wire buffers stand
-# up to 70 um apart, and a 68 um wire to three root cells reached 64 ps at SS. A net with one sink
-# gains nothing from this.
+# keeps its cell, is split: its sinks, in order along the wider side of their box, go in even groups
+# of at most four, each behind a root cell of its own at the group's centre. The ring_clk tree's wire buffers
+# stand up to 70 um apart, and a 68 um wire to three root cells reached 64 ps at SS. One root cell
+# for all ten leaf buffers of a clk net, 40 um across, still gave 65 ps. A net with one sink gains
+# nothing from this.
+set split_buffers 0
 foreach net $slow_clock_nets {
   if {[llength [$net getITerms]] < 3} continue
-  set loads {}
-  set x 0
-  set y 0
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lappend loads [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
+    lassign [$iterm getAvgXY] - x y
+    lappend sinks [list [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $x $y]
   }
-  set location [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location $location \
-    -buffer_name clock_split -net_name clock_split
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set size [expr {int(ceil(double([llength $sinks]) / ceil([llength $sinks] / 4.0)))}]
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set group [lrange $sinks $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach sink $group {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [lmap sink $group { lindex $sink 0 }]] \
+      -location $location -buffer_name clock_split -net_name clock_split
+    incr split_buffers
+  }
 }
-puts "eco: [llength $slow_clock_nets] clock nets split at their sinks"
+puts "eco: [llength $slow_clock_nets] slow clock nets, $split_buffers root cells added at their sinks"
 
 # scan_en and test_mode are freed from case analysis in shift mode for the electrical repair, as in
 # the earlier stages. Setup comes before hold, so that hold repair keeps what setup won. Hold is
