@@ -10,6 +10,7 @@ BUILD := build
 -include flow/top.mk
 -include model/model.mk
 -include tb/bench.mk
+-include eco/eco.mk
 
 .PHONY: help
 help:

@@ -67,7 +67,10 @@ or run that covers it. Test names are the testbench runs (``+test=NAME``).
      - Parity error marks the stream broken until ``rst_n``, FLUSH and
        RESUME are ignored for it, parity checked only on entries the loop
        uses.
-     - ECO run (not built yet)
+     - ECO runs on the patched sources: ``test=parity_isolation`` (the R6
+       case through the DRR lane, the drop lane and the pick),
+       ``test=parity_traffic``, ``test=parity_unused``,
+       ``test=parity_bits``
    * - R7
      - Stream A (quantum 2, ``a1`` to ``a4``) and B (``b1``): when DRR
        returns to A its head flop still holds ``a2``, which is sent and

@@ -350,7 +350,9 @@ bytes on the ring.
      - ``flt_event`` = 3 (ignored)
    * - 3
      - parity
-     - reads 0 (taken by the parity ECO)
+     - a next-pointer entry that the dequeue loop uses fails parity, and
+       its stream is broken until ``rst_n`` (parity ECO; the frozen design
+       reads 0)
    * - 4
      - credit return without credit
      - a credit return is refused
@@ -421,6 +423,9 @@ applied there.
    * - ring write of ``quantum[s]`` and a DRR turn of ``s``
      - The turn in progress keeps its quantum. The new value applies from
        the stream's next turn.
+   * - FLUSH or RESUME of a broken stream (parity ECO)
+     - Ignored. The stream's cells and allocation stay written off until
+       ``rst_n``, and no cell of another stream is sent, dropped or freed.
    * - ring access while ``rst_n`` is low
      - Not accepted: ack 0, and nothing is written or read.
    * - ring access to a slice that has one in progress

@@ -693,7 +693,10 @@ Scan
 Scan uses the kit's SDFH flops, which have only a QN output, so each flop
 inverts the shifted data and a chain's polarity alternates along it. The
 flops are swapped in after the floorplan and stitched by location after a
-first global placement.
+first global placement. Behind the clock tree the top orders each chain's
+own flops again, so that the flops of one leaf net run as one piece. A hop
+between two leaves pays on-chip variation on the part of the tree that the
+two flops do not share, and each such hop took a hold buffer.
 
 A slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has
 eight, and top chain ``k`` passes through the four chains of slice ``k``
@@ -731,6 +734,9 @@ every slice has its pins on the edge that faces the spine.
      - north edge, above the middle channel
    * - ``ring_*`` and test pins
      - south edge
+   * - fault capture registers
+     - top rows of the spine under the middle channel, where the ``flt_*``
+       wires from the north edge end
    * - ring clock pocket
      - 13 rows in the south margin, 50 um wide under the middle channel,
        for the ``ring_clk`` port buffer
@@ -906,21 +912,155 @@ which is 12.5 mW of macros per slice.
 Parity ECO
 ==========
 
-After sign-off, bit 9 of each next-pointer entry becomes an even parity bit
-over bits 8:0. The change goes in as an ECO on the signed-off database, and
-these rules apply to it:
+After sign-off, bit 9 of each next-pointer entry became an even parity bit
+over bits 8:0. The change goes in as an ECO on the signed-off database, so
+the outline, the ports and the macro placement stay as they are, fewer than
+3% of the slice's instances may change, and both levels must meet the same
+targets. The RTL and testbench changes are kept as patches against the
+frozen sources, and the build applies them to a copy.
 
-* Parity is written with every next-pointer entry and checked on every entry
-  that the dequeue loop uses, never on the unwritten entry of a stream's last
-  cell.
-* A stream whose entry fails parity is faulted and marked broken, and status
-  bit 3 is set. The loop never follows the corrupt pointer.
-* A broken stream's cells and allocation are written off until ``rst_n``.
-  FLUSH and RESUME are ignored for it, so no walk of a corrupt list can free
-  or send another stream's cells.
-* The outline, the ports and the macro placement stay as they are, fewer
-  than 3% of the slice's instances change, and both levels meet the same
-  targets.
+Entry and check
+---------------
+
+Every next-pointer write stores the next cell in bits 8:0 and their parity
+in bit 9, so that bits 9:0 of a good entry hold an even number of ones.
+Bits 15:10 stay 0 and are not checked.
+
+The loop reads the entry of every cell it serves, but it does not use every
+word it reads. The word returned for the cell served at the last edge is
+checked only when that cell's stream still has cells, because only then
+does it name the stream's next cell. The following are never checked:
+
+* the entry of a stream's last cell, which has not been written since the
+  cell number was last used;
+* a word that the next-pointer bypass replaced, since it did not come from
+  the macro;
+* the other three entries of the macro word.
+
+For example, stream A holds ``a1`` and ``a2``. Serving ``a1`` reads
+``next(a1)``, which names ``a2`` and is checked. Serving ``a2`` reads
+``next(a2)``, which still holds whatever an earlier list left there, and A
+is empty by then, so nothing is checked. If ``a3`` arrives in the cycle in
+which ``a2`` is served, the bypass gives ``a3`` and again nothing is
+checked.
+
+When a checked word fails, the following happens in the cycle in which the
+word arrives:
+
+1. The loop serves no cell if the lane it would serve goes on from that
+   word, so the corrupt pointer is never read and never enters the read
+   queue. The cycle is lost for both lanes.
+2. The DRR pick is not loaded with the stream, whose head would come from
+   that word.
+3. At the edge that ends the cycle, the stream is faulted and marked broken,
+   its remaining flush count is cleared and status bit 3 is set.
+
+The cells that the loop served before the error (up to and including the
+cell whose entry failed) leave as usual, through the read queue and the
+egress. A DRR lane that still holds the corrupt word in its head flop, a
+drop lane that started on it and the stream's head flop, which is refreshed
+from the word two edges later, are never used again, because the stream
+stays faulted and is not flushing.
+
+Broken stream
+-------------
+
+A broken stream's queued cells and its allocation are written off until
+``rst_n``. Its cells are never served or dropped, their numbers are never
+freed and the credit account keeps counting them, so the pool and every
+other stream's account stay exactly as they were. Dropping the cells was
+rejected because it would mean walking the corrupt list.
+
+The stream is treated as faulted in every other respect. The slice lends it
+nothing. A cell that the sender sends with a credit it still holds is
+accepted, linked behind the tail and written off with the rest. Credit
+returns are accepted by the usual rule, so the sender can give its lent
+credits back to the pool. FLUSH and RESUME for a broken stream are
+ignored, and a FAULT changes nothing. A broken stream therefore keeps at
+most ``CAP`` = 32 cells of its slice until ``rst_n``, and the other streams
+of the slice share the rest.
+
+An event in the cycle in which the error is found is applied before the
+break. The break then clears the fault and flush changes of that cycle, but
+a cell of the stream that arrives together with a RESUME in that cycle can
+still be lent one credit, which stays in the written-off allocation.
+
+``rst_n`` clears the broken flags with the rest of the queue state, and the
+stream works again. The contents of the next-pointer macro are not reset,
+since a list writes every entry that it later checks.
+
+.. list-table:: Status bit 3 (the other bits are as in the interface)
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Set when
+   * - 3
+     - parity
+     - a checked next-pointer entry fails parity and its stream is broken;
+       sticky, a 1 written clears it
+
+Logic and timing
+----------------
+
+The ECO adds a 9-input parity tree on the write data, a 10-input tree after
+the entry select of the read word, one broken flag per stream (48 flops)
+with its set and the gating of FLUSH and RESUME, and one select of the
+broken flag by the event's stream. No other state is added.
+
+The read address path of the loop (macro word, lane select, 2:1 choice and
+macro address) does not change. The check result holds the serve, so the
+tree and one gate sit in front of the macro's read enable and of the serve
+signal that the read queue, the queue state and the egress buffer take. The
+pick handshake is derived before the hold, since a DRR switch never goes on
+from the word. The pick register, the broken flags and the status register
+take the check result beside the loop. This is the work for which the loop
+kept at least 150 ps of its setup slack. The slack after the ECO is taken
+from the placed ECO database.
+
+Verification
+------------
+
+The ECO's testbench runs use the frozen testbench with a reference model
+that knows about broken streams. The testbench corrupts an entry by
+flipping bits in the next-pointer macro's array and learns from the
+enqueue which cell number holds which cell, so that the scoreboard knows
+exactly which cells must leave and which are written off. With nothing in
+flight, the free lists must hold every cell that no list and no broken
+stream holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``parity_traffic``
+     - All eight slices backlogged at line rate, an entry eight cells
+       behind the head of one stream corrupted: the egress stays at 512
+       Gb/s, each slice keeps 1/8 and the stream's three neighbours 1/3 of
+       their slice each, status bit 3 is set in that slice only, reads back
+       until written 1, and after ``rst_n`` the stream alone reaches line
+       rate
+   * - ``parity_isolation``
+     - Stream 5's list pointed into stream 9's cells (design review R6),
+       with the corrupt word met by the DRR lane going on, by the drop lane
+       of a FLUSH and by the pick of a stream that alternates with another:
+       no cell of stream 9 is sent, dropped or freed, FLUSH and RESUME of
+       the broken stream change nothing and lend nothing, twice the slice's
+       cells pass through it afterwards, stream 9 then leaves intact, and
+       after ``rst_n`` the streams and their events work again
+   * - ``parity_unused``
+     - Every entry of an idle slice set to fail parity, then one-cell
+       streams, cells arriving as the last one is served, flips of bits
+       15:10 in entries in use, a flip of each bit of a last cell's entry,
+       and mixed traffic with FAULT, FLUSH and RESUME: no error is raised
+   * - ``parity_bits``
+     - A flip of each of bits 0 to 9 in ten streams across the slices:
+       each stream breaks at its corrupt entry, the status bits are set
+       and cleared, the other streams keep running, and every stream works
+       again after ``rst_n``
 
 Model checking
 ==============
