@@ -674,6 +674,20 @@ on this. ``ring_clk`` has a small tree of its own. The wide data registers
 (egress buffer and output FIFO entries) are clock gated through
 ``voq_clock_gate``, and every gate is enabled by ``scan_en`` in shift.
 
+The top's ``clk`` tree is deep, and the reason is the floorplan. The tree
+builder roots it near the middle of its 10,095 sinks (x = 368 um), so the
+clock first runs from the west pin to the middle through nine buffers 47 um
+apart (the 50 um buffer distance), which takes 238 ps at SS. Seven more
+levels run along the spine to each end at about 0.6 ps per um. The slice
+``clk`` pins hang at level 16 and are reached at 474 to 484 ps, and the
+spine registers come 225 to 285 ps later, at 698 to 768 ps, because the
+slices' own insertion delay (``max_clock_tree_path``, 230 to 262 ps at SS)
+must be matched. So the latency is the time to reach the farthest slice pin
+at x = 731 um plus the slices' insertion delay, and the ingress registers
+beside the pin pay the most, since their clock runs 368 um east and back. A
+designed trunk along the spine was tried (see runs/) and gained nothing: a
+buffered clock wire within the slew limit covers the spine no faster.
+
 Every pin of both clock trees (buffers, clock gates, register and macro
 clock pins) is held to 60 ps of slew at every corner and in both modes. Each
 level's constraints state this once, as ``set_max_transition -clock_path
