@@ -244,6 +244,8 @@ foreach arcs [$slice_cell timing_arc_sets] {
 }
 if {$slice_out_clock eq ""} { error "the slice view times scan_out\[3\] against no clock" }
 
+# Chain exit buffers
+set exit_master BUFx4_ASAP7_75t_R
 set report {}
 set lockups 0
 set changes_before 0
@@ -303,8 +305,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend loose_nets [[[$inst findITerm D] getNet] getName] [[[$inst findITerm Q] getNet] getName]
     odb::dbInst_destroy $inst
   }
-  lappend loose_nets [[$out_input getNet] getName]
-  $out_input disconnect
+  # The chain's way out to its port is rebuilt behind a buffer of its own at the same place, because
+  # repair may have hung functional loads behind the buffers that lead there. Moving those buffers
+  # to the new last flop sent the wrong flop to four slice inputs and an output port.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  lappend loose_nets [[$out_port getNet] getName]
+  $out_port disconnect
+  set out_net [new_net scan_exit_$chain]
+  $out_port connect $out_net
   foreach name [lsort -unique $loose_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL"} { sweep $net }
@@ -338,7 +346,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   if {$from_domain ne $arrival} { error "chain $chain ends on $from_domain" }
   if {$latches != $latches_before} { error "chain $chain had $latches_before lockup latches and now has $latches" }
-  $out_input connect $from_net
+  set exit_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $exit_master] scan_exit_buffer_$chain]
+  $exit_buffer setLocation {*}$out_location
+  $exit_buffer setPlacementStatus PLACED
+  [$exit_buffer findITerm A] connect $from_net
+  [$exit_buffer findITerm Y] connect $out_net
   set planned($chain) [lmap member $order { lindex $member 0 }]
 
   lappend report [format "chain %d: %d top flops, 4 slice chains of %s, %d lockup latches" \
