@@ -11,6 +11,7 @@ BUILD := build
 -include model/model.mk
 -include tb/bench.mk
 -include eco/eco.mk
+-include eco/layout.mk
 
 .PHONY: help
 help:

@@ -966,8 +966,9 @@ word arrives:
    queue. The cycle is lost for both lanes.
 2. The DRR pick is not loaded with the stream, whose head would come from
    that word.
-3. At the edge that ends the cycle, the stream is faulted and marked broken,
-   its remaining flush count is cleared and status bit 3 is set.
+3. At the edge that ends the cycle, the stream is marked broken and status
+   bit 3 is set. From then on the stream reads as faulted and as not
+   flushing, whatever its fault flag and its flush count hold.
 
 The cells that the loop served before the error (up to and including the
 cell whose entry failed) leave as usual, through the read queue and the
@@ -995,9 +996,10 @@ most ``CAP`` = 32 cells of its slice until ``rst_n``, and the other streams
 of the slice share the rest.
 
 An event in the cycle in which the error is found is applied before the
-break. The break then clears the fault and flush changes of that cycle, but
-a cell of the stream that arrives together with a RESUME in that cycle can
-still be lent one credit, which stays in the written-off allocation.
+break. The break then overrides the fault and flush changes of that
+cycle, but a cell of the stream that arrives together with a RESUME in
+that cycle can still be lent one credit, which stays in the written-off
+allocation.
 
 ``rst_n`` clears the broken flags with the rest of the queue state, and the
 stream works again. The contents of the next-pointer macro are not reset,
@@ -1018,20 +1020,27 @@ since a list writes every entry that it later checks.
 Logic and timing
 ----------------
 
-The ECO adds a 9-input parity tree on the write data, a 10-input tree after
-the entry select of the read word, one broken flag per stream (48 flops)
-with its set and the gating of FLUSH and RESUME, and one select of the
-broken flag by the event's stream. No other state is added.
+The ECO adds a parity tree on each head of the two free lists for the write
+data, a 10-input tree on each entry of the read word with a select by the
+entry, one broken flag per stream (48 flops) with its set, the masks that
+make a broken stream read as faulted and as not flushing, the hold of
+RESUME, and one select of the broken flag by the arriving cell's stream.
+No other state is added.
 
 The read address path of the loop (macro word, lane select, 2:1 choice and
 macro address) does not change. The check result holds the serve, so the
-tree and one gate sit in front of the macro's read enable and of the serve
+trees and one gate sit in front of the macro's read enable and of the serve
 signal that the read queue, the queue state and the egress buffer take. The
-pick handshake is derived before the hold, since a DRR switch never goes on
-from the word. The pick register, the broken flags and the status register
-take the check result beside the loop. This is the work for which the loop
-kept at least 150 ps of its setup slack. The slack after the ECO is taken
-from the placed ECO database.
+pick handshake takes the held serve, which changes nothing, since a DRR
+switch never goes on from the word. The pick register, the broken flags and
+the status register take the check result beside the loop.
+
+The loop kept at least 150 ps of its setup slack for this work, but that
+figure is taken to the macro address. The serve reaches the queue counts
+with 68.7 ps at SS in the frozen layout, and the fault state of an arriving
+cell has 64 ps, so the trees start at the macro output, the lane choice
+enters the last gate of the serve, and the write parity is selected by the
+bank choice after its trees.
 
 Verification
 ------------

@@ -156,17 +156,18 @@
    // fault events
 --- a/rtl/voq_queue_state.sv
 +++ b/rtl/voq_queue_state.sv
-@@ -2,7 +2,8 @@
+@@ -2,7 +2,9 @@
  // number of cells still to drop for a flush. A stream's head flop trails the dequeue loop by two
  // cycles: the cell after a served one is known when the next-pointer word returns, and the head flops
  // load a registered copy of it, so voq_drr and voq_dequeue forward the head of a stream served at
 -// either of the last two edges.
-+// either of the last two edges. A parity error breaks a stream until reset: it stays faulted with its
-+// cells queued and stops flushing, and voq_slice holds back its events.
++// either of the last two edges. A parity error breaks a stream until reset: it reads as faulted with
++// its cells queued, stops flushing and takes no RESUME. A FLUSH of a broken stream loads a count that
++// nothing reads.
  
  module voq_queue_state
    import voq_pkg::*;
-@@ -28,11 +29,16 @@
+@@ -28,15 +30,20 @@
    input  logic [SW-1:0]     prior_stream,
    input  logic [CELL_W-1:0] prior_next,
  
@@ -183,15 +184,29 @@
  
    output logic [CELL_W-1:0] head [STREAMS],
    output logic [STREAMS-1:0] nonempty,
-@@ -44,6 +50,7 @@
+-  output logic [STREAMS-1:0] faulted,
++  output logic [STREAMS-1:0] faulted_out,
+   output logic [STREAMS-1:0] flushing,
+   output logic [STREAMS-1:0] eligible
+ );
+@@ -44,13 +51,15 @@
    logic [CELL_W-1:0]  tail [STREAMS];
    logic [COUNT_W-1:0] queued [STREAMS];
    logic [COUNT_W-1:0] flush_left [STREAMS];
++  logic [STREAMS-1:0] faulted;
 +  logic [STREAMS-1:0] broken;
  
    logic               fault_now;
    logic               resume_now;
-@@ -63,12 +70,15 @@
+   logic               flush_now;
+ 
+   assign fault_now  = event_valid && (event_code == EVENT_FAULT);
+-  assign resume_now = event_valid && (event_code == EVENT_RESUME);
++  assign resume_now = event_valid && (event_code == EVENT_RESUME) && !event_broken;
+   assign flush_now  = event_valid && (event_code == EVENT_FLUSH);
+ 
+   // cells a FLUSH drops: the cell served and the cell waiting in the DRR pick leave normally
+@@ -63,12 +72,15 @@
    assign enq_linked = (queued[enq_stream] != '0);
    assign enq_single = (queued[enq_stream] == COUNT_W'(1));
  
@@ -207,7 +222,7 @@
      logic [1:0] step;
  
      assign enqueued  = enq_valid && (enq_stream == SW'(s));
-@@ -76,10 +86,12 @@
+@@ -76,18 +88,22 @@
      assign dropped   = served && serve_drop;
      assign refreshed = prior_valid && (prior_stream == SW'(s));
      assign flushed   = flush_now && (event_stream == SW'(s));
@@ -216,12 +231,15 @@
  
      assign nonempty[s] = (queued[s] != '0);
 -    assign flushing[s] = (flush_left[s] != '0);
-+    // a broken stream keeps its flush count, which nothing reads until reset
-+    assign flushing[s] = (flush_left[s] != '0) && !broken[s];
++    // A broken stream reads as faulted and no longer flushes. Its flush count stays until reset.
++    assign faulted_out[s] = faulted[s] || broken[s];
++    assign flushing[s]    = (flush_left[s] != '0) && !broken[s];
      // a stream that a FLUSH reaches in this cycle is not picked
-     assign eligible[s] = nonempty[s] && !faulted[s] && !flushing[s] && !flushed;
+-    assign eligible[s] = nonempty[s] && !faulted[s] && !flushing[s] && !flushed;
++    assign eligible[s] = nonempty[s] && !faulted_out[s] && !flushing[s] && !flushed;
  
-@@ -88,6 +100,7 @@
+     always_ff @(posedge clk) begin
+       if (!rst_n) begin
          queued[s]     <= '0;
          flush_left[s] <= '0;
          faulted[s]    <= 1'b0;
@@ -229,25 +247,26 @@
        end else begin
          // step is +1, 0 or -1
          queued[s] <= queued[s] + {{(COUNT_W - 1){step[1]}}, step[0]};
-@@ -99,11 +112,14 @@
+@@ -99,10 +115,16 @@
            flush_left[s] <= flush_left[s] - 1'b1;
          end
  
--        if (fault_now && (event_stream == SW'(s))) begin
-+        if (breaks || (fault_now && (event_stream == SW'(s)))) begin
++        // a broken stream's own flag follows it
+         if (fault_now && (event_stream == SW'(s))) begin
            faulted[s] <= 1'b1;
          end else if (resume_now && (event_stream == SW'(s))) begin
            faulted[s] <= 1'b0;
-         end
++        end else begin
++          faulted[s] <= faulted_out[s];
++        end
 +        if (breaks) begin
 +          broken[s] <= 1'b1;
-+        end
+         end
        end
      end
- 
 --- a/rtl/voq_slice.sv
 +++ b/rtl/voq_slice.sv
-@@ -108,12 +108,15 @@
+@@ -108,6 +108,7 @@
    logic event_known;
    logic event_reserved;
    logic event_applied;
@@ -255,16 +274,7 @@
  
    assign cell_known     = ({1'b0, cell_stream} < (SW + 1)'(STREAMS));
    assign return_known   = ({1'b0, return_stream} < (SW + 1)'(STREAMS));
-   assign event_known    = ({1'b0, event_stream} < (SW + 1)'(STREAMS));
-   assign event_reserved = event_valid && (event_code == EVENT_RESERVED);
--  assign event_applied  = event_valid && event_known && !event_reserved;
-+  // A broken stream stays faulted, so its events are dropped: FLUSH and RESUME are ignored and a
-+  // FAULT would change nothing.
-+  assign event_applied  = event_valid && event_known && !event_reserved && !event_broken;
- 
-   // wires between the units
-   logic                 arrive_accept;
-@@ -152,6 +155,8 @@
+@@ -152,6 +153,8 @@
    logic                 queue_space;
    logic                 egress_slot;
    logic [CELL_W-1:0]    next_cell;
@@ -273,7 +283,25 @@
    logic                 next_read;
    logic [CELL_W-1:0]    next_read_cell;
    logic                 serve_valid;
-@@ -283,10 +288,13 @@
+@@ -174,7 +177,7 @@
+   logic [QUANTUM_W-1:0] quantum [STREAMS];
+ 
+   // A FAULT or RESUME in the cycle of a cell of its stream is applied first, so the cell is
+-  // neither lent a credit nor placed as if the old fault state held.
++  // neither lent a credit nor placed as if the old fault state held. A broken stream stays faulted.
+   logic [STREAMS-1:0] faulted_now;
+ 
+   always_comb begin
+@@ -182,7 +185,7 @@
+     if (event_applied && (event_code == EVENT_FAULT)) begin
+       faulted_now[event_stream] = 1'b1;
+     end
+-    if (event_applied && (event_code == EVENT_RESUME)) begin
++    if (event_applied && (event_code == EVENT_RESUME) && !event_broken) begin
+       faulted_now[event_stream] = 1'b0;
+     end
+   end
+@@ -283,13 +286,16 @@
      .prior_valid        (prior_valid),
      .prior_stream       (prior_stream),
      .prior_next         (prior_next),
@@ -286,8 +314,12 @@
 +    .event_broken       (event_broken),
      .head               (head),
      .nonempty           (nonempty),
-     .faulted            (faulted),
-@@ -303,7 +311,8 @@
+-    .faulted            (faulted),
++    .faulted_out        (faulted),
+     .flushing           (flushing),
+     .eligible           (eligible)
+   );
+@@ -303,7 +309,8 @@
      .write_cell (link_cell),
      .write_next (enq_cell),
      .bypass     (serve_valid && link_write && enq_single && (serve_stream == enq_stream)),
@@ -297,7 +329,7 @@
    );
  
    // DRR and the dequeue loop
-@@ -318,6 +327,7 @@
+@@ -318,6 +325,7 @@
      .last_valid     (last_valid),
      .last_stream    (last_stream),
      .last_next      (next_cell),
@@ -305,7 +337,7 @@
      .prior_valid    (prior_valid),
      .prior_stream   (prior_stream),
      .prior_next     (prior_next),
-@@ -343,6 +353,7 @@
+@@ -343,6 +351,7 @@
      .queue_space      (queue_space),
      .egress_slot      (egress_slot),
      .next_cell        (next_cell),
@@ -313,7 +345,7 @@
      .read             (next_read),
      .read_cell        (next_read_cell),
      .serve_valid      (serve_valid),
-@@ -350,6 +361,7 @@
+@@ -350,6 +359,7 @@
      .serve_drop       (serve_drop),
      .last_valid       (last_valid),
      .last_stream      (last_stream),
@@ -321,7 +353,7 @@
      .prior_valid      (prior_valid),
      .prior_stream     (prior_stream),
      .prior_next       (prior_next)
-@@ -435,6 +447,7 @@
+@@ -435,6 +445,7 @@
      status_set[STATUS_NO_CREDIT] = no_credit;
      status_set[STATUS_UNKNOWN]   = (cell_valid && !cell_known) || (return_valid && !return_known) || (event_valid && !event_reserved && !event_known);
      status_set[STATUS_RESERVED]  = event_reserved;
