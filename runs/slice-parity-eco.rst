@@ -94,3 +94,17 @@ repair size frozen cells as well ended at the same figure (-36.9 ps against -36.
 own extraction), so the serve gates themselves must move: the flushing mask after the drop lane's
 select of its stream, and the hold into the lane choice rather than behind the serve. The
 equivalence verdict is open too.
+
+The count script
+----------------
+
+``eco/count_changes.py`` compares the pre-fill DEF of the ECO'd slice with the frozen one and
+counts added, removed, resized and moved instances against the frozen count. It fails at 3% and
+also fails if the die area, a port or a macro moved. It was seen to fail on a bad input: a copy of
+the frozen DEF with every 23rd placed cell moved by one site gave 4.09% and exit 1, and a copy with
+one macro shifted failed on the macro. The frozen DEF against itself passes. The commands::
+
+  awk '/^COMPONENTS/,/^END COMPONENTS/ { if ($0 ~ / PLACED \( /) { n++; if (n % 23 == 0)
+    for (i = 1; i <= NF; i++) if ($i == "PLACED") { $(i + 2) += 54; break } } } 1' \
+    FROZEN/9_detailed_route.def > moved.def
+  python3 eco/count_changes.py FROZEN/9_detailed_route.def moved.def
