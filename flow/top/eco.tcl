@@ -109,14 +109,61 @@ proc net_signatures {} {
   return $signatures
 }
 
-set block [ord::get_db_block]
-set routed_nets [net_signatures]
-set routed_masters [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-  $inst setPlacementStatus LOCKED
+# Every placed cell is held, and the routed state is kept to find the touched nets later
+proc hold_routed_state {} {
+  global routed_nets routed_masters
+  set routed_nets [net_signatures]
+  set routed_masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+    $inst setPlacementStatus LOCKED
+  }
 }
+
+# Only new and resized cells are legalized, so that the rest of the routing stands. The touched nets
+# lose their wires and are routed again.
+proc legalize_and_reroute {name} {
+  global routed_nets routed_masters reports build
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $routed_masters $inst_name] && [[$inst getMaster] getName] ne [dict get $routed_masters $inst_name]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst_name [dict keys $routed_masters] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+  }
+  check_placement
+
+  set touched 0
+  dict for {net_name signature} [net_signatures] {
+    if {[dict exists $routed_nets $net_name] && [dict get $routed_nets $net_name] eq $signature} continue
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+  puts "$name: $touched nets touched"
+  global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $reports/${name}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set channel [open $reports/${name}_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "$name detailed route: $violations violations"
+  if {$violations > 0} {
+    write_db $build/5_3_eco_failed.odb
+    error "the ECO route left $violations violations, see $reports/${name}_drc.rpt"
+  }
+  global_connect
+}
+
+set block [ord::get_db_block]
+hold_routed_state
 
 # Repair
 global_route -start_incremental
@@ -130,6 +177,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
   incr clock_drivers [llength $weak]
 }
 puts "eco: $clock_drivers clock tree buffers resized"
+
+# Larger leaf buffers load the nets above them, so those are read once more after the last round.
+set slow_clock_nets {}
+weak_clock_drivers 50.0 BUFx12f_ASAP7_75t_L
 
 # A net with several sinks that is still over 50 ps behind the root cell, or behind a buffer that
 # keeps its cell, is split: its sinks, in order along the wider side of their box, go in even groups
@@ -178,42 +229,19 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_hold_slvt 12
 
-# Only new and resized cells are legalized, so that the rest of the routing stands.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_masters $name] && [[$inst getMaster] getName] ne [dict get $routed_masters $name]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach name [dict keys $routed_masters] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
-}
-check_placement
+legalize_and_reroute eco_first
+extract_routed eco_first
+report_modes eco_first
 
-set touched 0
-dict for {name signature} [net_signatures] {
-  if {[dict exists $routed_nets $name] && [dict get $routed_nets $name] eq $signature} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr touched
-}
-puts "eco: $touched nets touched"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# Detailed route
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set channel [open $reports/eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $channel]]
-close $channel
-puts "eco detailed route: $violations violations"
-if {$violations > 0} {
-  write_db $build/5_3_eco_failed.odb
-  error "the ECO route left $violations violations, see $reports/eco_drc.rpt"
-}
+# Second round
+# The new cells and routes move the parasitics of their neighbours, and in one build hold at FF
+# went from +12 ps on the repair's own figures to -1.4 ps once the touched nets were routed. The
+# repair therefore runs once more on the routed result, and only what it changes is routed again.
+hold_routed_state
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_hold_slvt 12
+legalize_and_reroute eco
 
 global_connect
 check_supplies

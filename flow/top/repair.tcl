@@ -7,8 +7,9 @@ open_stage 3_2_stitch
 buffer_ports -inputs -outputs
 
 # buffer_ports passes by an input whose loads include a dont_touch cell (ring_rst_n reaches the
-# bypass AO22 of its reset synchronizer), so such inputs get their buffer here. The buffer is
-# dont_touch too, because later repairs would otherwise take it out again.
+# bypass AO22 of its reset synchronizer), so such inputs get their buffer here. Every input's buffer
+# is dont_touch, because later repairs would otherwise take it out again, as setup repair did with
+# the one on out_ready.
 set block [ord::get_db_block]
 set clock_ports [lmap port [get_ports [lmap clock [all_clocks] { get_property $clock sources }]] { get_full_name $port }]
 foreach bterm [$block getBTerms] {
@@ -16,7 +17,10 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
   if {[$bterm getName] in $clock_ports} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+    continue
+  }
   set name [string map {[ _ ] _} [$bterm getName]]
   set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] \
     -buffer_name ${name}_port_buffer -net_name ${name}_port]
