@@ -262,3 +262,73 @@ standard-cell area without macros and taps.
      - not finished
      - 
      - top-signoff-whole-3.rst (26 checks pass)
+   * - R7, slice with per-pin regfile clock buffers and the routed hold repair
+     - slice
+     - GDS and views
+     - +69.4 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 
+     - 0
+     - 6,322
+     - clock-tree-slew.rst, slice-route-eco.rst
+   * - T7, ring clock pocket, scan reorder, fault rows, SLVT hold cells, no crosstalk repair
+     - top
+     - GDS
+     - +28.9 (sign-off, 4569731)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 
+     - 24,854 (M4.W.3)
+     - 6,195
+     - top-scan-reorder.rst, top-fault-capture.rst, make-signoff-1.rst
+   * - W4, make signoff on a clean clone of 4569731
+     - both
+     - sign-off
+     - slice +69.4, top +28.9
+     - 0
+     - slice +10.1, top +5.1
+     - 
+     - slice 0, top 24,854
+     - 
+     - make-signoff-1.rst (slice PASS, top FAIL)
+   * - T8, exit buffers and kept port buffers (b114dd5), checks run alone
+     - top
+     - GDS
+     - +43.8 (sign-off)
+     - 0
+     - -1.1 (FF, sign-off)
+     - 
+     - not run
+     - 
+     - make-signoff-1.rst
+   * - F3, flat timing on R7 and T8
+     - both
+     - flat timing
+     - +44.8 (func SS)
+     - 0
+     - +0.0 (FF)
+     - 
+     - 
+     - 
+     - make-signoff-1.rst
+   * - X1, designed clk trunk (trial, not kept)
+     - top
+     - detailed route
+     - +13.7 (flow)
+     - 
+     - -4.0 (flow)
+     - 
+     - 
+     - 
+     - top-clock-trunk.rst
+   * - E1, parity ECO as a netlist patch (not closed)
+     - slice
+     - routed and hold-repaired
+     - -63.8 (flow)
+     - -4.6
+     - +12.2 (FF, flow)
+     - 
+     - 0 router markers
+     - 
+     - slice-parity-eco.rst (1.50% of instances changed)

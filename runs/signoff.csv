@@ -1,16 +1,30 @@
 name,figure,value
 voq_slice,bench_egress_gbps,512
 voq_slice,bench_idle_latency_cycles,13
-voq_slice,cell_area_um2,6328.9
+voq_slice,cell_area_um2,6321.61
 voq_slice,core_area_um2,23090.2
 voq_slice,die_area_um2,32560
 voq_slice,excepted_endpoints,62
 voq_slice,exceptions,8
-voq_slice,hold_slack_ns,0.002144
+voq_slice,hold_slack_ns,0.010114
 voq_slice,max_delays_ns,1
 voq_slice,period_ns,1
-voq_slice,power_mw,65.2536
-voq_slice,setup_slack_ns,0.038471
+voq_slice,power_mw,65.4573
+voq_slice,setup_slack_ns,0.069391
 voq_slice,synth_cells,30035
 voq_slice,timed_endpoints,40596
-voq_slice,wire_length_um,383105
+voq_slice,wire_length_um,389249
+voq_top,bench_egress_gbps,512
+voq_top,bench_idle_latency_cycles,13
+voq_top,cell_area_um2,6194.5
+voq_top,core_area_um2,181660
+voq_top,die_area_um2,323904
+voq_top,excepted_endpoints,564
+voq_top,exceptions,16
+voq_top,hold_slack_ns,0.005107
+voq_top,max_delays_ns,16
+voq_top,period_ns,1
+voq_top,setup_slack_ns,0.028948
+voq_top,synth_cells,22428
+voq_top,timed_endpoints,51534
+voq_top,wire_length_um,1.37383e+06
