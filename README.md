@@ -23,17 +23,21 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is not signed off. The one `make signoff SIGNOFF_FLAGS=--record` of this pass ran on a
 clean clone of commit `4569731` with an empty build folder (run record
-[runs/make-signoff-1.rst](runs/make-signoff-1.rst)). It built both levels from synthesis to GDS in 17
-minutes, and the slice's whole run gives **SIGNOFF PASS** (28 checks). The top's whole run found a
-fault of the flow: the scan reorder behind the clock tree had moved the buffer on each chain's way
+[runs/make-signoff-1.rst](runs/make-signoff-1.rst)). It built both levels from synthesis to GDS in
+17 minutes, and the slice's whole run gives **SIGNOFF PASS** (28 checks). The top's whole run found
+a fault of the flow: the scan reorder behind the clock tree had moved the buffer on each chain's way
 out, on which repair had also hung functional loads, so four slice inputs and one output took the
 wrong flop, and equivalence, RTL and the gate-level runs failed. Its electrical check also found the
 `out_ready` port without its buffer, which setup repair had taken out. Both are fixed (commits
-`5daf887` and `b114dd5`), and the rebuilt top passes sign-off's equiv, rtl, gatesim (24 of 24), electrical and corners checks and every own check when those checks are run
-alone, but no whole run of the fixed top has been made yet. On the rebuilt top, sign-off's slack check misses hold at FF by 1.1 ps on two ingress bits. The whole run also failed DRC on one rule beyond the stock classes (M4.W.3, 24,854 markers inside the slices' outlines, cause not yet found) and sign-off's placement legality check stopped with an internal error on the top's rows, so the top is open. Our own checks pass on both the layouts of that run and the rebuilt top.
+`5daf887` and `b114dd5`). Run alone on the rebuilt top, sign-off's equiv, rtl, gatesim (24 of 24),
+electrical and corners checks and every own check pass, and the slack check misses hold at FF by 1.1
+ps on two ingress bits. No whole run of the fixed top has been made yet. The whole run also failed
+DRC on one rule beyond the stock classes (M4.W.3, 24,854 markers inside the slices' outlines, cause
+not yet found) and sign-off's placement legality check stopped with an internal error on the top's
+rows, so the top is open. Our own checks pass on both the layouts of that run and the rebuilt top.
 
 The slice figures below come from that run. The top's come from the whole run where the fix does
-not touch them (DRC, LVS, IR drop, grid) and otherwise from the rebuilt top of `b114dd5`, as
+not touch them (DRC, LVS, grid) and otherwise from the rebuilt top of `b114dd5`, as
 each row says.
 
 RTL freeze is declared at commit `7735340`: `rtl/` has not changed since. The parity ECO goes in as
