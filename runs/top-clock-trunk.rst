@@ -6,13 +6,13 @@ estimates, so every path whose clock branches part early pays 5% of a long stret
 each side. We tried a trunk of our own along the spine, with the tree builder left to make only
 the trees below its taps, and judged it against the committed flow at the tree, the global route
 and the routed layout. It gains no margin, so it is not in the flow. The trial's script and build folders
-(``/var/cache/laxfield/h7``) were not kept in the repository.
+were not kept in the repository.
 
 All builds start from the same placed top (``3_3_place.odb`` byte for byte, commit
 ``4de39db``), use the routed slice views (``max_clock_tree_path`` 230.3 to 262.4 ps on ``clk`` at
-SS) and run four threads. The committed flow was built in ``/var/cache/laxfield/h7/build/top``.
+SS) and run four threads. The committed flow was built in ``build/top`` of a trial worktree.
 The trunk with repeaters at most 55 um apart was
-built in ``/var/cache/laxfield/h7/build/trunk``. Two earlier trunks with 105 um and 210 um steps
+built in ``build/trunk`` beside it. Two earlier trunks with 105 um and 210 um steps
 kept their logs and reports in ``build/trunk_v3`` and ``build/trunk_v4`` beside it.
 
 The committed tree

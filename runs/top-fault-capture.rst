@@ -18,7 +18,7 @@ mean at SS) made the short enable paths from ``flt_valid`` fail hold at FF, and 
 cost more setup at SS than the later edge gained (+29.5 ps against +45.8 ps), so the tap never
 goes past the mean.
 
-.. list-table:: Trials on the slice views of 606fb6b (build folders h6/base, h6/mean, h6/after)
+.. list-table:: Trials on the slice views of 606fb6b (trial builds base, mean and after)
    :header-rows: 1
 
    * - Figure
