@@ -79,9 +79,13 @@ Two more failures stand apart from the faults above:
 
     fail rule/M4.W.3: 24854 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (409.21, 376.97) ...
 
-  Every marker lies inside a slice's outline near the macros, on an M4 edge 0.096 um long, and the
-  top's GDS has no M4 shape at the first marker. The slice's own whole run, which takes the macros
-  as their LEF pins, finds none. The cause is not yet found.
+  Every marker lies inside a slice's outline near the macros, on an M4 edge 0.096 um long. At the
+  first marker, (409.21, 376.97), neither the top's GDS nor the slice's draws an M4 shape. The place
+  is over ``u_bank1.u_desc`` of ``u_slice1`` (a ``fakeram_256x64`` at (182.52, 118.80) in the
+  slice), whose LEF gives its supply pins as M4 straps 0.096 um tall (for example ``RECT 0.048 0.384
+  16.672 0.480``), an even multiple of the 0.024 um minimum width. So the markers come from the
+  kit's macro pins, which the command draws for black boxes. The slice's own whole run, which takes
+  the same macros as their LEF pins, finds none, and whether these pins count is not yet settled.
 * ``placement`` stopped without a verdict::
 
     RESULT 1 vector::_M_range_check: __n (which is 801) >= this->size() (which is 197)

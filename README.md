@@ -32,8 +32,8 @@ wrong flop, and equivalence, RTL and the gate-level runs failed. Its electrical 
 `5daf887` and `b114dd5`). Run alone on the rebuilt top, sign-off's equiv, rtl, gatesim (24 of 24),
 electrical and corners checks and every own check pass, and the slack check misses hold at FF by 1.1
 ps on two ingress bits. No whole run of the fixed top has been made yet. The whole run also failed
-DRC on one rule beyond the stock classes (M4.W.3, 24,854 markers inside the slices' outlines, cause
-not yet found) and sign-off's placement legality check stopped with an internal error on the top's
+DRC on one rule beyond the stock classes (M4.W.3, 24,854 markers inside the slices' outlines, on the kit's
+macro supply pins) and sign-off's placement legality check stopped with an internal error on the top's
 rows, so the top is open. Our own checks pass on both the layouts of that run and the rebuilt top.
 
 The slice figures below come from that run. The top's come from the whole run where the fix does
