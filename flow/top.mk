@@ -87,20 +87,21 @@ top-place: $(TOP_BUILD)/3_4_report.done
 top-congestion: $(TOP_BUILD)/3_3_place.odb
 	set -o pipefail; $(PNR_RUN) flow/top/congestion.tcl 2>&1 | tee $(TOP_BUILD)/logs/congestion.log
 
-# Clock tree, scan chains reordered by its leaves, repair behind it, routing, the ECO on the routed
-# layout and fill, each stage with its DEF beside the database
+# Clock tree, scan chains reordered by its leaves, repair behind it, routing, the clock and timing
+# ECOs on the routed layout and fill, each stage with its DEF beside the database
 $(eval $(call top_stage,4_1_cts,cts,$(TOP_BUILD)/3_3_place.odb))
 $(eval $(call top_stage,4_1_reorder,scan_reorder,$(TOP_BUILD)/4_1_cts.odb))
 $(eval $(call top_stage,4_2_repair,cts_repair,$(TOP_BUILD)/4_1_reorder.odb))
 $(eval $(call top_stage,5_1_groute,groute,$(TOP_BUILD)/4_2_repair.odb constraints/voq_top_shift.sdc))
 $(eval $(call top_stage,5_2_route,route,$(TOP_BUILD)/5_1_groute.odb))
-$(eval $(call top_stage,5_3_eco,eco,$(TOP_BUILD)/5_2_route.odb constraints/voq_top_shift.sdc))
-$(eval $(call top_stage,6_1_fill,fill,$(TOP_BUILD)/5_3_eco.odb))
+$(eval $(call top_stage,5_3_clock,clock_eco,$(TOP_BUILD)/5_2_route.odb flow/top/routed.tcl constraints/voq_top_shift.sdc))
+$(eval $(call top_stage,5_4_eco,eco,$(TOP_BUILD)/5_3_clock.odb flow/top/routed.tcl constraints/voq_top_shift.sdc))
+$(eval $(call top_stage,6_1_fill,fill,$(TOP_BUILD)/5_4_eco.odb))
 
 top-cts: $(TOP_BUILD)/4_2_repair.odb
 top-groute: $(TOP_BUILD)/5_1_groute.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-final: $(TOP_BUILD)/6_1_fill.odb
 
 # GDS of the whole top, once the slice has its own

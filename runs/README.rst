@@ -302,6 +302,16 @@ standard-cell area without macros and taps.
      - not run
      - 
      - make-signoff-1.rst
+   * - T9, clock ECO split from the timing ECO (T8's routed database), slack run alone
+     - top
+     - GDS
+     - +40.5 (sign-off)
+     - 0
+     - +10.2 (FF, sign-off)
+     - 
+     - not run
+     - 
+     - top-eco-reference.rst
    * - F3, flat timing on R7 and T8
      - both
      - flat timing

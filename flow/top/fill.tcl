@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/top/load.tcl
-open_stage 5_3_eco
+open_stage 5_4_eco
 
 # Each threshold flavour has its own implant, so its fillers are needed too. No decap cells go in
 # behind the router, since their metal can break spacing to the wires.
