@@ -45,7 +45,7 @@ signoff: layouts
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level | tee $(SIGNOFF_OUT)/$$level.txt; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(NEXT_MAKE) -k own-checks || status=1; \
+	$(NEXT_MAKE) -k own-checks check-drc-macro-pins || status=1; \
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC
