@@ -12,6 +12,7 @@ BUILD := build
 -include tb/bench.mk
 -include eco/eco.mk
 -include eco/layout.mk
+-include eco/top.mk
 
 .PHONY: help
 help:
@@ -22,14 +23,16 @@ help:
 test:
 	scripts/ci.sh
 
-# Every level to GDS, then the whole sign-off of each level, one at a time, and our own checks
-# (outside CI). Every part runs, and the target fails unless both levels give SIGNOFF PASS and
-# every check of our own passes.
+# Every level to GDS, the frozen design and its parity ECO, then the whole sign-off of the four
+# configurations and our own checks on both designs (outside CI). The frozen and the ECO'd levels
+# run side by side, each slice ahead of its top, whose levels check reads the slice's run. Every
+# part runs, and the target fails unless all four give SIGNOFF PASS and every check of our own passes.
 SIGNOFF_OUT := $(BUILD)/signoff_full
+SIGNOFF_CORES := 7
 # --record after a change that moves the figures, so that runs/signoff.csv takes them
 SIGNOFF_FLAGS ?=
 
-.PHONY: layouts signoff views pictures
+.PHONY: layouts signoff views handoff pictures
 # The top takes the slice's routed views only if they exist when make reads top.mk, so the slice
 # is built by a make call of its own first. This make exported the abstract's paths when it read
 # top.mk before the views existed, so the later calls start without them.
@@ -37,20 +40,33 @@ NEXT_MAKE := env -u SLICE_LEF -u SLICE_LIB_SS -u SLICE_LIB_FF $(MAKE) --no-print
 layouts:
 	$(MAKE) --no-print-directory slice-backend
 	$(NEXT_MAKE) top-final top-gds
+	$(NEXT_MAKE) eco-layouts
+
+# Our own checks on the ECO'd layouts
+ECO_CHECKS := CHECKS_DIR=$(BUILD)/own_checks_eco CHECK_SLICE_FINAL=$(BUILD)/eco/slice/final \
+  CHECK_SLICE_VIEWS=$(BUILD)/eco/slice/views CHECK_TOP_FINAL=$(BUILD)/eco/top/final \
+  SLICE_CHAINS=$(BUILD)/eco/slice/reports/scan_chains.txt TOP_CHAINS=$(BUILD)/eco/top/reports/scan_chains.txt \
+  FOUR_STATE_LIST=$(BUILD)/eco/four_state.f DRC_MACRO_PINS_REPORT=$(SIGNOFF_OUT)/voq_top_eco/drc/violations.txt
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	for level in voq_slice voq_top; do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level | tee $(SIGNOFF_OUT)/$$level.txt; \
+	@run() { signoff run signoff/$$1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$1 > $(SIGNOFF_OUT)/$$1.txt 2>&1; }; \
+	{ run voq_slice; run voq_top; } & \
+	{ run voq_slice_eco; run voq_top_eco; } & \
+	wait; \
+	status=0; \
+	for level in voq_slice voq_top voq_slice_eco voq_top_eco; do \
+	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(SIGNOFF_OUT)/$$level.txt; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(NEXT_MAKE) -k own-checks check-drc-macro-pins || status=1; \
+	$(NEXT_MAKE) -k own-checks check-drc-macro-pins $(ECO_CHECKS) || status=1; \
 	exit $$status
 
-# Hand-off views of both levels: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC
+# Hand-off views of both levels of the ECO'd design: GDS, LEF, Liberty for SS, TT and FF, netlist,
+# SPEF and SDC, gathered under $(BUILD)/handoff; the frozen top's views stay in its build folder
 views: layouts
-	$(NEXT_MAKE) top-views
+	$(NEXT_MAKE) top-views eco-views eco-top-views handoff
 
 # Small layout pictures for the documents (generated from the GDS)
 pictures: layouts

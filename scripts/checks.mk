@@ -69,9 +69,11 @@ scan-shift:
 	  $(CHECK_TOP_FINAL)/voq_top.v $(CHECK_SLICE_FINAL)/voq_slice.v $(SCAN_SHIFT_DIR)/voq_top/chains.txt
 
 # No control output of voq_top unknown after reset, RTL in four states
+FOUR_STATE_LIST ?= scripts/four_state/four_state.f
+
 four-state:
 	@mkdir -p $(CHECKS_DIR)
-	tools/four_state.sh scripts/four_state/four_state.f four_state_tb $(CHECKS_DIR)/four_state
+	tools/four_state.sh $(FOUR_STATE_LIST) four_state_tb $(CHECKS_DIR)/four_state
 
 # Flat timing of both routed levels: the top's netlist and parasitics with each slice's netlist
 # and parasitics under its instance path, propagated clocks, both modes at SS and FF

@@ -1,0 +1,27 @@
+include = ["signoff/voq_slice.limits.toml", "signoff/voq_slice_common.toml"]
+design = "$eco/designs/voq_slice.json"
+patience = 2
+
+# The ECO's build folder and the frozen slice that it starts from, which a trial can replace with -D
+[vars]
+eco = "build/eco"
+frozen = "build/slice"
+
+# The netlist as patched, before repair and routing, stands for synthesis: the frozen netlist with
+# the new gates at the rectification points.
+[files]
+synth = "$eco/slice/patched/voq_slice.v"
+def = "$eco/slice/final/voq_slice.def"
+gds = "$eco/slice/final/voq_slice.gds"
+
+# The ECO starts from the frozen routed slice before fill and keeps its outline, its ports and pins,
+# and every placed cell where it stood, the macros included.
+[frozen]
+start = "$frozen/10_route_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Fewer than 3% of the frozen slice's 43,226 instances change (added, removed, resized or moved).
+[[goal]]
+figure = "changed_instances"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 1296
