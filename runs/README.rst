@@ -312,6 +312,16 @@ standard-cell area without macros and taps.
      - not run
      - 
      - top-eco-reference.rst
+   * - C1 and C2, rows up the middle channel (trials, not kept)
+     - top
+     - GDS
+     - +3.7 and +49.9 (flow)
+     - 0
+     - flat -22.6 and -18.7 (FF)
+     - 
+     - not run
+     - 
+     - top-channel-rows.rst (sign-off placement passes, flat hold fails)
    * - F3, flat timing on R7 and T8
      - both
      - flat timing

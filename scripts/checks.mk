@@ -92,6 +92,7 @@ flat-timing:
 	    $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(pass|FAIL)' $(FLAT_DIR)/summary_$${mode}_$$corner.txt 2>/dev/null \
 	    || { echo "FAIL  flat $$mode $$corner did not finish"; failed=1; }; \
+	  grep -q '^pass' $(FLAT_DIR)/summary_$${mode}_$$corner.txt 2>/dev/null || failed=1; \
 	done; done; exit $$failed
 
 # The top's DRC run draws no pins for the kit's macros inside the hardened slices, so each V4

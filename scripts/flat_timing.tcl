@@ -73,3 +73,5 @@ puts $summary
 set channel [open $out/summary_$tag.txt w]
 puts $channel $summary
 close $channel
+
+if {!$ok} { exit 1 }
