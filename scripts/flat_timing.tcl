@@ -57,6 +57,9 @@ report_checks -path_delay min -through [get_pins u_slice*/*] -group_path_count 5
   > $out/boundary_hold_$tag.rpt
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained_$tag.rpt
 
+# Insertion delay from the top's clock ports to the registers of both levels, for the integration notes
+report_clock_latency -clock [all_clocks] -digits 1 > $out/latency_$tag.rpt
+
 # Setup counts at SS only, since the fast corner is signed off for hold. Unconstrained endpoints
 # fail the run too.
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
