@@ -966,16 +966,18 @@ word arrives:
    queue. The cycle is lost for both lanes.
 2. The DRR pick is not loaded with the stream, whose head would come from
    that word.
-3. At the edge that ends the cycle, the stream is marked broken and status
-   bit 3 is set. From then on the stream reads as faulted and as not
-   flushing, whatever its fault flag and its flush count hold.
+3. At the edge that ends the cycle, the stream is marked broken, its fault
+   flag is set and status bit 3 is set. The fault flag stays set while the
+   stream is broken. A drop lane that is dropping the stream's cells leaves
+   it at the same edge, and the search for the next stream to drop passes
+   over a broken stream, so its flush count is never read again.
 
 The cells that the loop served before the error (up to and including the
 cell whose entry failed) leave as usual, through the read queue and the
 egress. A DRR lane that still holds the corrupt word in its head flop, a
 drop lane that started on it and the stream's head flop, which is refreshed
 from the word two edges later, are never used again, because the stream
-stays faulted and is not flushing.
+stays faulted and the drop lane never returns to it.
 
 Broken stream
 -------------
@@ -1022,25 +1024,35 @@ Logic and timing
 
 The ECO adds a parity tree on each head of the two free lists for the write
 data, a 10-input tree on each entry of the read word with a select by the
-entry, one broken flag per stream (48 flops) with its set, the masks that
-make a broken stream read as faulted and as not flushing, the hold of
-RESUME, and one select of the broken flag by the arriving cell's stream.
-No other state is added.
+entry, one broken flag per stream (48 flops) with its set, the set and hold
+of the fault flag at the break, the drop lane's exit from a breaking stream,
+the mask of broken streams in the search for the next stream to drop, and
+one select of the broken flag by the arriving cell's stream, which reads 0
+for a cell of an unknown stream. No other state is added.
 
 The read address path of the loop (macro word, lane select, 2:1 choice and
-macro address) does not change. The check result holds the serve, so the
-trees and one gate sit in front of the macro's read enable and of the serve
-signal that the read queue, the queue state and the egress buffer take. The
-pick handshake takes the held serve, which changes nothing, since a DRR
-switch never goes on from the word. The pick register, the broken flags and
-the status register take the check result beside the loop.
+macro address) does not change. The check result holds the serve whenever
+a lane that has work would go on from the failed word. With both lanes busy
+the turn passes to the lane that was not served at the last edge, which
+never goes on from the word, so this holds exactly when the lane that the
+loop takes goes on from it, and the lane choice stays out of the hold. The
+trees and the serve's last gate sit in front of the macro's read enable and
+of the serve signal that the read queue, the queue state and the egress
+buffer take. The pick handshake takes the held serve, which changes
+nothing, since a DRR switch never goes on from the word. The pick register,
+the broken flags and the status register take the check result beside the
+loop.
 
 The loop kept at least 150 ps of its setup slack for this work, but that
 figure is taken to the macro address. The serve reaches the queue counts
 with 68.7 ps at SS in the frozen layout, and the fault state of an arriving
-cell has 64 ps, so the trees start at the macro output, the lane choice
-enters the last gate of the serve, and the write parity is selected by the
-bank choice after its trees.
+cell has 64 ps, so the trees start at the macro output, the check result
+and the DRR lane's want enter the serve's last gate directly, and the write
+parity is selected by the bank choice after its trees. A mask on the
+flushing or fault flags of every stream would sit on the serve's paths,
+which is why the fault flag is set at the break instead. The ECO'd slice
+keeps 10.4 ps of setup at SS on the queue counts and 360.8 ps on the loop
+(run E2).
 
 Verification
 ------------

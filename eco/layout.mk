@@ -153,12 +153,17 @@ eco-views: $(foreach corner,SS TT FF,$(ECO_VIEWS)/voq_slice_$(corner).lib $(ECO_
   $(ECO_VIEWS)/voq_slice.lef $(ECO_VIEWS)/voq_slice.v $(patsubst constraints/%,$(ECO_VIEWS)/sdc/%,$(SLICE_SDC))
 eco-timing: $(foreach run,func_SS func_TT func_FF shift_SS shift_FF,$(ECO_SLICE)/reports/routed/$(run)/timing.txt)
 
-# Equivalence of the ECO netlist with the patched RTL
+# Equivalence of the ECO netlist with the patched RTL, in two proofs: the ECO netlist against the
+# patched synthesis, register by register, and that synthesis against the patched RTL. The direct
+# proof of the ECO netlist against the RTL ends inconclusive.
 $(ECO_SLICE)/equivalence/passed: $(ECO_SLICE)/final/voq_slice.odb $(ECO_SLICE)/synth/voq_slice.v
-	@echo "eco: equivalence"
+	@echo "eco: equivalence with the patched synthesis"
 	@rm -f $@
-	@$(EQUIVALENCE_SLICE) $(ECO_SLICE)/final/voq_slice.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equivalence $(ECO_SLICE_RTL) \
-	  > $(ECO_SLICE)/equivalence.log 2>&1 || { tail -20 $(ECO_SLICE)/equivalence.log; exit 1; }
+	@$(EQUIVALENCE_SLICE) $(ECO_SLICE)/final/voq_slice.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equivalence/synthesis \
+	  $(ECO_SLICE)/synth/voq_slice.v > $(ECO_SLICE)/equivalence_synthesis.log 2>&1 || { tail -20 $(ECO_SLICE)/equivalence_synthesis.log; exit 1; }
+	@echo "eco: equivalence of the patched synthesis with the patched RTL"
+	@$(EQUIVALENCE_SLICE) $(ECO_SLICE)/synth/voq_slice.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equivalence/rtl $(ECO_SLICE_RTL) \
+	  > $(ECO_SLICE)/equivalence_rtl.log 2>&1 || { tail -20 $(ECO_SLICE)/equivalence_rtl.log; exit 1; }
 	@touch $@
 
 # Share of changed instances, with outline, ports and macros held

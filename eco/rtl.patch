@@ -4,12 +4,20 @@
  // the drop lane walks the list of one flushing stream. When both have work they alternate. A lane served
  // at the last edge continues from the next-pointer word; otherwise its next cell waits in a flop (its
  // head flop, or the DRR pick), so the read address is a 2:1 choice between the macro word and a flop.
-+// A word that fails parity while its stream still has cells breaks that stream: the lane that would go
-+// on from the word serves nothing in that cycle, so the corrupt pointer is never read.
++// A word that fails parity breaks its stream: the lane that would go on from the word serves nothing in
++// that cycle, so the corrupt pointer is never read, and the drop lane leaves and skips broken streams.
  
  module voq_dequeue
    import voq_pkg::*;
-@@ -31,6 +33,7 @@
+@@ -14,6 +16,7 @@
+   input  logic [STREAMS-1:0]   nonempty,
+   input  logic [STREAMS-1:0]   faulted,
+   input  logic [STREAMS-1:0]   flushing,
++  input  logic [STREAMS-1:0]   broken,
+   input  logic [CELL_W-1:0]    head [STREAMS],
+   input  logic [QUANTUM_W-1:0] quantum [STREAMS],
+ 
+@@ -31,6 +34,7 @@
  
    // next-pointer read
    input  logic [CELL_W-1:0]    next_cell,
@@ -17,7 +25,7 @@
    output logic                 read,
    output logic [CELL_W-1:0]    read_cell,
  
-@@ -42,6 +45,7 @@
+@@ -42,6 +46,7 @@
    // cell served at the last edge
    output logic                 last_valid,
    output logic [SW-1:0]        last_stream,
@@ -25,11 +33,10 @@
  
    // cell served at the edge before, when its stream kept cells, and its successor
    output logic                 prior_valid,
-@@ -94,9 +98,14 @@
+@@ -94,9 +99,13 @@
    logic                 take_drop;
    logic                 take_drr;
  
-+  // the lane that goes on from a corrupt word is held
 +  logic                 serve_ready;
 +  logic                 word_held;
 +
@@ -41,18 +48,56 @@
    assign serve_drop  = take_drop;
  
    always_comb begin
-@@ -127,6 +136,11 @@
- 
+@@ -128,6 +137,15 @@
    assign read_cell = use_word ? next_cell : held_cell;
    assign read      = serve_valid;
-+  assign word_held = use_word && next_error;
+ 
++  // Hold on a failed word when every lane that has work goes on from it. With both lanes busy the turn
++  // passes to the lane not served at the last edge, which never goes on from the word, so this is the
++  // lane that the loop takes. The form keeps the lane choice out of the hold.
++  assign word_held = next_error && (!drop_want || drop_last) && (!drr_want || (drr_continue && drr_last));
 +
 +  // Only a word that leads to a queued cell is checked; the entry of a stream's last cell is never
 +  // written.
 +  assign parity_error = last_valid && nonempty[last_stream] && next_error;
- 
++
    // DRR pick handshake; the search skips the stream that holds the turn at the next edge
    assign pick_take      = serve_valid && take_drr && drr_switch;
+   assign exclude_valid  = pick_valid || drr_active;
+@@ -139,10 +157,11 @@
+   logic [SW-1:0]        drop_choice;
+   logic [CELL_W-1:0]    drop_choice_head;
+   logic                 drop_start;
++  logic                 drop_leaves;
+ 
+   always_comb begin
+     for (int s = 0; s < STREAMS; s++) begin
+-      drop_candidates[s] = flushing[s] && !(pick_valid && (pick_stream == SW'(s)));
++      drop_candidates[s] = flushing[s] && !broken[s] && !(pick_valid && (pick_stream == SW'(s)));
+     end
+   end
+ 
+@@ -156,6 +175,10 @@
+ 
+   assign drop_start = !drop_want && drop_found;
+ 
++  // The drop lane leaves a stream that breaks at this edge, also one that it starts on, so it never
++  // walks a broken stream.
++  assign drop_leaves = parity_error && (last_stream == (drop_start ? drop_choice : drop_stream));
++
+   // head forward, as in voq_drr
+   always_comb begin
+     if (last_valid && (last_stream == drop_choice)) begin
+@@ -194,6 +217,9 @@
+       end else if (!drop_want) begin
+         drop_active <= 1'b0;
+       end
++      if (drop_leaves) begin
++        drop_active <= 1'b0;
++      end
+     end
+   end
+ 
 --- a/rtl/voq_drr.sv
 +++ b/rtl/voq_drr.sv
 @@ -3,7 +3,8 @@
@@ -161,13 +206,13 @@
  // cycles: the cell after a served one is known when the next-pointer word returns, and the head flops
  // load a registered copy of it, so voq_drr and voq_dequeue forward the head of a stream served at
 -// either of the last two edges.
-+// either of the last two edges. A parity error breaks a stream until reset: it reads as faulted with
-+// its cells queued, stops flushing and takes no RESUME. A FLUSH of a broken stream loads a count that
++// either of the last two edges. A parity error breaks a stream until reset: its fault flag is set at the
++// break and stays set, and the drop lane skips it, so a FLUSH of a broken stream loads a count that
 +// nothing reads.
  
  module voq_queue_state
    import voq_pkg::*;
-@@ -28,15 +30,20 @@
+@@ -28,6 +30,10 @@
    input  logic [SW-1:0]     prior_stream,
    input  logic [CELL_W-1:0] prior_next,
  
@@ -178,43 +223,15 @@
    // fault events of a known stream
    input  logic              event_valid,
    input  logic [SW-1:0]     event_stream,
-   input  logic [1:0]        event_code,
-   input  logic              event_pick_pending,
-+  output logic              event_broken,
- 
-   output logic [CELL_W-1:0] head [STREAMS],
+@@ -38,6 +44,7 @@
    output logic [STREAMS-1:0] nonempty,
--  output logic [STREAMS-1:0] faulted,
-+  output logic [STREAMS-1:0] faulted_out,
+   output logic [STREAMS-1:0] faulted,
    output logic [STREAMS-1:0] flushing,
++  output logic [STREAMS-1:0] broken,
    output logic [STREAMS-1:0] eligible
  );
-@@ -44,13 +51,15 @@
-   logic [CELL_W-1:0]  tail [STREAMS];
-   logic [COUNT_W-1:0] queued [STREAMS];
-   logic [COUNT_W-1:0] flush_left [STREAMS];
-+  logic [STREAMS-1:0] faulted;
-+  logic [STREAMS-1:0] broken;
  
-   logic               fault_now;
-   logic               resume_now;
-   logic               flush_now;
- 
-   assign fault_now  = event_valid && (event_code == EVENT_FAULT);
--  assign resume_now = event_valid && (event_code == EVENT_RESUME);
-+  assign resume_now = event_valid && (event_code == EVENT_RESUME) && !event_broken;
-   assign flush_now  = event_valid && (event_code == EVENT_FLUSH);
- 
-   // cells a FLUSH drops: the cell served and the cell waiting in the DRR pick leave normally
-@@ -63,12 +72,15 @@
-   assign enq_linked = (queued[enq_stream] != '0);
-   assign enq_single = (queued[enq_stream] == COUNT_W'(1));
- 
-+  assign event_broken = broken[event_stream];
-+
-   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-     logic enqueued;
-     logic served;
+@@ -69,6 +76,7 @@
      logic dropped;
      logic refreshed;
      logic flushed;
@@ -222,7 +239,7 @@
      logic [1:0] step;
  
      assign enqueued  = enq_valid && (enq_stream == SW'(s));
-@@ -76,18 +88,22 @@
+@@ -76,6 +84,7 @@
      assign dropped   = served && serve_drop;
      assign refreshed = prior_valid && (prior_stream == SW'(s));
      assign flushed   = flush_now && (event_stream == SW'(s));
@@ -230,16 +247,7 @@
      assign step      = {served && !enqueued, served != enqueued};
  
      assign nonempty[s] = (queued[s] != '0);
--    assign flushing[s] = (flush_left[s] != '0);
-+    // A broken stream reads as faulted and no longer flushes. Its flush count stays until reset.
-+    assign faulted_out[s] = faulted[s] || broken[s];
-+    assign flushing[s]    = (flush_left[s] != '0) && !broken[s];
-     // a stream that a FLUSH reaches in this cycle is not picked
--    assign eligible[s] = nonempty[s] && !faulted[s] && !flushing[s] && !flushed;
-+    assign eligible[s] = nonempty[s] && !faulted_out[s] && !flushing[s] && !flushed;
- 
-     always_ff @(posedge clk) begin
-       if (!rst_n) begin
+@@ -88,6 +97,7 @@
          queued[s]     <= '0;
          flush_left[s] <= '0;
          faulted[s]    <= 1'b0;
@@ -247,34 +255,24 @@
        end else begin
          // step is +1, 0 or -1
          queued[s] <= queued[s] + {{(COUNT_W - 1){step[1]}}, step[0]};
-@@ -99,10 +115,16 @@
-           flush_left[s] <= flush_left[s] - 1'b1;
-         end
- 
-+        // a broken stream's own flag follows it
-         if (fault_now && (event_stream == SW'(s))) begin
-           faulted[s] <= 1'b1;
+@@ -104,6 +114,14 @@
          end else if (resume_now && (event_stream == SW'(s))) begin
            faulted[s] <= 1'b0;
-+        end else begin
-+          faulted[s] <= faulted_out[s];
+         end
++
++        // The break wins over an event of the same cycle, and a broken stream takes no RESUME.
++        if (breaks || broken[s]) begin
++          faulted[s] <= 1'b1;
 +        end
 +        if (breaks) begin
 +          broken[s] <= 1'b1;
-         end
++        end
        end
      end
+ 
 --- a/rtl/voq_slice.sv
 +++ b/rtl/voq_slice.sv
-@@ -108,6 +108,7 @@
-   logic event_known;
-   logic event_reserved;
-   logic event_applied;
-+  logic event_broken;
- 
-   assign cell_known     = ({1'b0, cell_stream} < (SW + 1)'(STREAMS));
-   assign return_known   = ({1'b0, return_stream} < (SW + 1)'(STREAMS));
-@@ -152,6 +153,8 @@
+@@ -152,6 +152,8 @@
    logic                 queue_space;
    logic                 egress_slot;
    logic [CELL_W-1:0]    next_cell;
@@ -283,25 +281,27 @@
    logic                 next_read;
    logic [CELL_W-1:0]    next_read_cell;
    logic                 serve_valid;
-@@ -174,7 +177,7 @@
-   logic [QUANTUM_W-1:0] quantum [STREAMS];
- 
+@@ -176,6 +178,7 @@
    // A FAULT or RESUME in the cycle of a cell of its stream is applied first, so the cell is
--  // neither lent a credit nor placed as if the old fault state held.
-+  // neither lent a credit nor placed as if the old fault state held. A broken stream stays faulted.
+   // neither lent a credit nor placed as if the old fault state held.
    logic [STREAMS-1:0] faulted_now;
++  logic [STREAMS-1:0] broken;
  
    always_comb begin
-@@ -182,7 +185,7 @@
-     if (event_applied && (event_code == EVENT_FAULT)) begin
-       faulted_now[event_stream] = 1'b1;
-     end
--    if (event_applied && (event_code == EVENT_RESUME)) begin
-+    if (event_applied && (event_code == EVENT_RESUME) && !event_broken) begin
+     faulted_now = faulted;
+@@ -185,6 +188,11 @@
+     if (event_applied && (event_code == EVENT_RESUME)) begin
        faulted_now[event_stream] = 1'b0;
      end
++    // A broken stream takes no RESUME. Only the arriving cell's stream is read here, and a stream
++    // number past the last stream meets no broken flag.
++    if (cell_known && broken[cell_stream]) begin
++      faulted_now[cell_stream] = 1'b1;
++    end
    end
-@@ -283,13 +286,16 @@
+ 
+   // credit account
+@@ -283,6 +291,8 @@
      .prior_valid        (prior_valid),
      .prior_stream       (prior_stream),
      .prior_next         (prior_next),
@@ -310,16 +310,15 @@
      .event_valid        (event_applied),
      .event_stream       (event_stream),
      .event_code         (event_code),
-     .event_pick_pending (pick_valid && (pick_stream == event_stream) && !pick_take),
-+    .event_broken       (event_broken),
-     .head               (head),
+@@ -291,6 +301,7 @@
      .nonempty           (nonempty),
--    .faulted            (faulted),
-+    .faulted_out        (faulted),
+     .faulted            (faulted),
      .flushing           (flushing),
++    .broken             (broken),
      .eligible           (eligible)
    );
-@@ -303,7 +309,8 @@
+ 
+@@ -303,7 +314,8 @@
      .write_cell (link_cell),
      .write_next (enq_cell),
      .bypass     (serve_valid && link_write && enq_single && (serve_stream == enq_stream)),
@@ -329,7 +328,7 @@
    );
  
    // DRR and the dequeue loop
-@@ -318,6 +325,7 @@
+@@ -318,6 +330,7 @@
      .last_valid     (last_valid),
      .last_stream    (last_stream),
      .last_next      (next_cell),
@@ -337,7 +336,15 @@
      .prior_valid    (prior_valid),
      .prior_stream   (prior_stream),
      .prior_next     (prior_next),
-@@ -343,6 +351,7 @@
+@@ -332,6 +345,7 @@
+     .nonempty         (nonempty),
+     .faulted          (faulted),
+     .flushing         (flushing),
++    .broken           (broken),
+     .head             (head),
+     .quantum          (quantum),
+     .pick_valid       (pick_valid),
+@@ -343,6 +357,7 @@
      .queue_space      (queue_space),
      .egress_slot      (egress_slot),
      .next_cell        (next_cell),
@@ -345,7 +352,7 @@
      .read             (next_read),
      .read_cell        (next_read_cell),
      .serve_valid      (serve_valid),
-@@ -350,6 +359,7 @@
+@@ -350,6 +365,7 @@
      .serve_drop       (serve_drop),
      .last_valid       (last_valid),
      .last_stream      (last_stream),
@@ -353,7 +360,7 @@
      .prior_valid      (prior_valid),
      .prior_stream     (prior_stream),
      .prior_next       (prior_next)
-@@ -435,6 +445,7 @@
+@@ -435,6 +451,7 @@
      status_set[STATUS_NO_CREDIT] = no_credit;
      status_set[STATUS_UNKNOWN]   = (cell_valid && !cell_known) || (return_valid && !return_known) || (event_valid && !event_reserved && !event_known);
      status_set[STATUS_RESERVED]  = event_reserved;

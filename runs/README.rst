@@ -352,3 +352,13 @@ standard-cell area without macros and taps.
      - 0 router markers
      - 
      - slice-parity-eco.rst (1.50% of instances changed)
+   * - E2, parity ECO with the gates off the serve paths (trial build t7)
+     - slice
+     - routed, hold-repaired, views
+     - +10.4 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 
+     - 0 router markers
+     - 
+     - slice-parity-eco.rst (1.27% of instances changed; equivalence in two proofs)

@@ -10,90 +10,152 @@ synthesis match the routed netlist, which is why whole cones went in.
 The stage now patches the routed netlist at the few nets where the new logic enters. A copy of
 the frozen RTL with probe ports (``eco/flow/probe.patch``) is synthesized, and each probe is matched
 to the nets of the routed database by simulation value and a z3 proof, in either polarity. The
-rectification points are the serve decision, the fault flags, the flushing flags, the per-stream
-RESUME decode, the fault state that an arriving cell meets, the pick register's next state, the
-status bit and the write data bit 9 of the next-pointer macro. ``rectify.py`` builds the new gates
-on these nets, moves the loads of each point to its new driver and compares every endpoint of the
-patched database with the patched synthesis (simulation, then z3 where the structure differs)
-before the database is touched. ``eco.tcl`` inserts the cells, legalizes only them, stitches the
-48 broken flags into the scan chains, routes the touched nets, repairs setup on the extracted
-parasitics with every frozen cell and net held, and routes again. The slice's own
-``route_eco.tcl`` then repairs hold.
+rectification points are the serve decision, the two lanes' wants, the queue space, the DRR lane's
+flag for going on from the word, the flushing and nonempty flags, the pick register's next state,
+the fault state that an arriving cell meets, the status bit and the write data bit 9 of the
+next-pointer macro. ``rectify.py`` builds the new gates on these nets and on a few named registers,
+moves the loads of each point to its new driver and compares every endpoint of the patched database
+with the patched synthesis (simulation, then z3 where the structure differs) before the database is
+touched. ``eco.tcl`` inserts the cells, legalizes only them, chains the 48 new flags into the scan
+chains, routes the touched nets, repairs setup with every frozen cell and net held, and routes
+again. The slice's own ``route_eco.tcl`` then repairs hold.
 
-The RTL patch was revised so that the change stays local, with the same behaviour at the ports.
-A broken stream reads as faulted and as not flushing through its broken flag, and its fault flag
-and flush count are left as they are, so FAULT and FLUSH need no gating and only RESUME is held
-back. The pick handshake takes the held serve, which gives the same result, since a DRR switch
-never goes on from the word. All 16 runs of ``make eco-bench`` pass on the revised patch.
+What changed in this pass
+-------------------------
 
-Timing decided the shape of several gates. In the frozen layout the serve decision reaches the
-queue counts with 68.7 ps of setup slack at SS and the fault state of an arriving cell has 64 ps,
-far less than the 363 ps of the dequeue loop to the macro address. The parity trees therefore start
-at the macro output, one per entry, the lane choice enters the last gate of the serve, the write
-parity comes from the free-list heads with the bank choice at the end, and the broken flag of the
-arriving cell is selected by a decode and a tree of inverting gates of its own. On build ``b8``::
+The last build (``b8``) missed setup at SS by 63.8 ps on the serve decision. The paths ran from the
+flush counts through the drop lane's want into the serve and the queue counts, and three ECO gates
+sat on them: the flushing mask on all 48 flushing flags, the fault mask on all 48 fault flags (which
+the DRR lane's want reads by its stream), and the hold gate behind the serve, which took the lane
+choice and the DRR lane's word flag (758 ps) as inputs. We took all three off the serve:
 
-  summary stage eco_routed wns -241.6 ... setup_FF 257.8 hold_FF 13.7
-  summary stage eco_routed_repair wns -36.6 ... setup_FF 257.8 hold_FF 13.7
-  route_eco SS  setup -63.8 ps  hold 34.6 ps
-  route_eco FF  setup 272.6 ps  hold 12.2 ps
-  changed 647 (1.50% of the frozen instances, limit 3%)
+* The fault flag of a stream is now set at the break and held while the stream is broken, so a
+  broken stream reads as faulted through its own flag. The fault flags need no mask and RESUME no
+  gate. Only the fault state that an arriving cell meets keeps an OR with the broken flag of the
+  cell's stream, for a RESUME in the same cycle.
+* The drop lane leaves a stream that breaks, including one it starts on at the same edge: its
+  active flag is cleared when the error names the stream that its stream register takes. The
+  search for the next stream to drop masks each flushing flag, but only where the flag enters the
+  logic of the drop lane's registers outside the lane's own want (found from the netlist cones,
+  since 4 of the 48 candidate terms have no net of their own).
+* The hold is written as "every lane that has work goes on from the failed word". With both lanes
+  busy, the turn passes to the lane not served at the last edge, which never goes on from the
+  word, so this equals the old "the lane that the loop takes goes on" in every reachable state and
+  keeps the lane choice out of the hold. The serve's last gate is rebuilt as one AO322 with the
+  hold in it: the DRR lane's want and the two late inputs of the frozen word flag gate enter it
+  directly.
+
+The other changes are smaller. The parity check selects the entry with an AND-OR whose selects carry
+the bypass, the break decode uses each stream's own nonempty flag and our own inverters on the last
+stream register, and the 48 new registers form one scan chain of their own in nearest-neighbour
+order, inserted where it adds the least wire. The routed repair aims 30 ps above zero, because the
+timer in ``eco.tcl`` keeps the placement estimate after the extraction (its "routed" summary equals
+the one before routing to the picosecond), and that estimate read the worst path 15 to 75 ps better
+than ``route_eco.tcl``'s extraction of the same database in the builds of this pass. The RTL patch
+follows these forms (the fault flag, the drop lane's exit and the hold), and all 16 runs of
+``make eco-bench`` pass on it.
+
+The RTL patch now also names the fault state of a cell of an unknown stream (48 to 63): the broken
+flag is read only for a known stream, and the frozen part stays as the frozen RTL has it. With
+that, the ECO'd database and the patched synthesis agree at every one of the 20,529 endpoints, so
+the ECO's sign-off configuration can name the patched synthesis as the synthesis result.
+
+``make eco-equivalence`` now proves the ECO'd netlist in two steps with the equivalence checker:
+against the patched synthesis, register by register, and that synthesis against the patched RTL.
+Both end EQUIVALENT. The direct proof of the ECO'd netlist against the patched RTL, which the
+target ran before, ends INCONCLUSIVE whatever stages it is given as hints (the patched synthesis',
+the frozen synthesis' or none): the checker finds no relation between the registers and asks for a
+reset to be named.
+
+The worst paths are now the queue counts behind the DRR lane's want and the serve::
+
+  u_queue_state.queued[16][5]/D   10.4 ps   _33055_ (DRR want) 726.8, AO322 777.2, queued 1181.6
+  u_queue_state.queued[5][5]/D    14.3 ps
+  u_free_list0.free_count[8]/D    19.0 ps
+  u_egress.slots[3]/D             19.6 ps
+
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - frozen
-     - first ECO stage
-     - netlist patch (b8)
+     - netlist patch, last build (b8)
+     - netlist patch, this pass
    * - instances added, removed, resized, moved
      -
-     - 9,195, 7,959, 0, 0
      - 643, 4, 0, 0
-   * - share of the frozen instances
+     - 545, 5, 0, 0
+   * - share of the 43,226 frozen instances
      -
-     - 39.6%
      - 1.50%
+     - 1.27%
    * - setup at SS (route_eco extraction)
      - +44.8 ps
-     -
      - -63.8 ps
-   * - hold at FF, SS (route_eco extraction)
+     - +10.4 ps
+   * - setup at SS (routed views)
+     - +62.2 ps
+     - -64.0 ps
+     - +10.3 ps
+   * - hold at FF and SS (route_eco extraction)
      - +12.2 ps, +35.7 ps
-     -
      - +12.2 ps, +34.6 ps
+     - +12.1 ps, +35.3 ps
+   * - dequeue loop slack at SS
+     - 363.0 ps
+     - 360.4 ps
+     - 360.8 ps
    * - router markers
      - 0
      - 0
      - 0
    * - endpoints equal to the patched synthesis (z3)
      -
+     - all but 49, for cells of streams 48 to 63
+     - all 20,529
+   * - equivalence with the patched RTL (equivalence checker)
      -
-     - all but 49, which differ only for cells of streams 48 to 63
+     - INCONCLUSIVE
+     - EQUIVALENT in two proofs, the direct proof INCONCLUSIVE
 
-The 49 endpoints are the next-pointer write data and the bypass copy. The RTL reads the fault
-state of the arriving cell's stream for every cell and leaves it open for unknown streams, and the
-frozen netlist and the patched synthesis fill that case differently. The equivalence check with
-the patched RTL (``eco-equivalence``) did not pass: it ended INCONCLUSIVE after finding runs in
-which paired registers differ with no port showing it, which fits this case but was not proven.
+The figures come from the trial build ``t7``, which repeated an earlier build of the same sources to
+the same netlist. Hold at FF is +12.3 ps and the clock pin slew 58.5 ps at SS in the
+routed views, and the SLVT share is 4.3%.
 
-What failed on the way: gating every event of a broken stream through a select of its flag by the
-event's stream put about 250 ps on the FLUSH path into the DRR search (-140 ps at SS). A setup
-repair on the placement estimate buffered the new nets for paths that the routed slice meets (the
-estimate gives about -620 ps on the frozen paths), so setup is judged on the extracted parasitics.
-A write parity taken from the write data and a select of the arriving cell's flag on the frozen
-stream lines gave -622 ps into the next-pointer macro.
+What failed on the way
+----------------------
 
-Open: setup at SS. The worst paths run from the flush counts through the drop lane and the serve
-into the queue counts (-64.0 ps on the view's parasitics, TNS -4.6 ns).
-The parity check itself arrives at 696 ps with +28 ps. The cost lies in two gates on the serve:
-the flushing mask moves the lane choice from 681 to 738 ps and the frozen serve from 719 to 772 ps,
-and the hold gate adds about 80 ps after it, against the 68.7 ps that the frozen serve had. The
-dequeue loop to the macro address keeps 360.4 ps (363.0 ps frozen). A trial that let the routed
-repair size frozen cells as well ended at the same figure (-36.9 ps against -36.6 ps on eco.tcl's
-own extraction), so the serve gates themselves must move: the flushing mask after the drop lane's
-select of its stream, and the hold into the lane choice rather than behind the serve. The
-equivalence verdict is open too.
+* The first build with these structures ended at -58.7 ps on status bit 3. The break decode had
+  put eight gates on the lines of the last stream register, which also carry the frozen select of
+  the nonempty flags, and each new register had joined the scan chain behind the nearest frozen
+  register, whose output then ran to the new one (a fault flag's output went from 1.5 to 9.3 fF).
+  The broken flag also masked the drop lane's active flag through a select by the lane's stream,
+  eight gates and 318 ps from the stream register, which made the lane's want 90 ps later.
+* Our own inverters on the stream register, the drop lane's exit at the break and a scan insertion
+  that adds the least wire gave -19.9 ps, still on frozen register outputs that scan wires had
+  loaded. The hold was an AO211 behind the frozen serve gate then.
+* The scan chain of the new registers' own and the serve gate rebuilt as an AO221 gave +6.2 ps,
+  the AO322 -6.7 ps on the drop lane's exit compare, whose gates repair had moved to LVT. The
+  compare in SLVT and the 30 ps repair aim gave the +10.4 ps above.
+* A repair on the extraction, read back through a parasitics file so that the timer takes it, made
+  ``eco.tcl``'s and ``route_eco.tcl``'s figures agree (-215.8 ps before the repair) but ended at
+  -40.3 ps, because the repair could not improve the nets that it had changed. The repair stays on
+  the estimate.
+* Matching the drop search's candidate terms by probe found nets for only 44 of the 48 streams.
+* The first break logic left the reset out of the error term, and 96 endpoints differed until the
+  broken flag's next state took the reset in its last gate.
+
+Still open
+----------
+
+The setup margin at SS is 10.4 ps, and the timer in ``eco.tcl`` still reads the placement estimate
+after routing. The direct equivalence proof of the ECO'd netlist against the patched RTL is
+inconclusive, so a sign-off RTL check that compares the two directly may end the same way. The
+specification's Parity ECO section still describes the flushing mask, the held RESUME and the old
+hold condition. No sign-off run of the ECO'd slice has been made.
 
 The count script
 ----------------

@@ -7,10 +7,9 @@ patience = 2
 eco = "build/eco"
 frozen = "build/slice"
 
-# The netlist as patched, before repair and routing, stands for synthesis: the frozen netlist with
-# the new gates at the rectification points.
+# The patched RTL's own synthesis, which the ECO'd database equals at every endpoint
 [files]
-synth = "$eco/slice/patched/voq_slice.v"
+synth = "$eco/slice/synth/voq_slice.v"
 def = "$eco/slice/final/voq_slice.def"
 gds = "$eco/slice/final/voq_slice.gds"
 

@@ -209,13 +209,17 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Clock, scan enable and scan chain of the new registers, from the nearest register on the same clock.
-# A clock leaf takes at most two new registers, because the leaf buffers were sized for their own
-# sinks and one that took eleven new flops raised the clock pin slew from 55 to 93 ps at SS.
+# Clock and scan enable of the new registers, from the nearest scan register on the same clock. A
+# clock leaf takes at most two new registers, because the leaf buffers were sized for their own sinks
+# and one that took eleven new flops raised the clock pin slew from 55 to 93 ps at SS.
 proc distance { first second } {
   lassign [centre $first] x0 y0
   lassign [centre $second] x1 y1
   expr { abs($x1 - $x0) + abs($y1 - $y0) }
+}
+proc scan_register { inst routed_masters } {
+  expr { [string match SDFH* [[$inst getMaster] getName]] && ![string match *sync* [$inst getName]]
+    && [dict exists $routed_masters [$inst getName]] }
 }
 set leaf_additions [dict create]
 foreach entry $new_registers {
@@ -226,15 +230,7 @@ foreach entry $new_registers {
     if { [dict exists $leaf_additions $leaf] && [dict get $leaf_additions $leaf] >= 2 } continue
     foreach iterm [[$block findNet $leaf] getITerms] {
       set other [$iterm getInst]
-      if { $other eq $inst || ![string match SDFH* [[$other getMaster] getName]] || [$other getName] in $removed_cells } continue
-      if { [string match *sync* [$other getName]] || ![dict exists $routed_masters [$other getName]] } continue
-      set scan_in [[$other findITerm SI] getNet]
-      if { $scan_in eq "NULL" } continue
-      set previous ""
-      foreach driver [$scan_in getITerms] {
-        if { [$driver isOutputSignal] } { set previous [$driver getInst] }
-      }
-      if { $previous eq "" || ![string match SDFH* [[$previous getMaster] getName]] || [string match *sync* [$previous getName]] } continue
+      if { ![scan_register $other $routed_masters] } continue
       set d [distance $inst $other]
       if { $d < $best_distance } {
         set best_distance $d
@@ -247,12 +243,95 @@ foreach entry $new_registers {
   dict incr leaf_additions [$leaf getName]
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+}
+
+# The new registers form one chain of their own in nearest-neighbour order, which goes into a frozen
+# chain where it adds the least wire. The output that drives a scan input mostly has a functional
+# path as well, and scan wires from frozen registers to new ones far away cost up to 60 ps at SS.
+set chain {}
+set rest [lmap entry $new_registers { lindex $entry 0 }]
+set here [lindex $rest 0]
+while { [llength $rest] > 0 } {
+  set next ""
+  set next_distance Inf
+  foreach inst $rest {
+    set d [distance $here $inst]
+    if { $d < $next_distance } {
+      set next_distance $d
+      set next $inst
+    }
+  }
+  lappend chain $next
+  set rest [lsearch -all -inline -not -exact $rest $next]
+  set here $next
+}
+if { [llength $chain] > 0 } {
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  set best ""
+  set best_cost Inf
+  foreach leaf [lindex $new_registers 0 1] {
+    foreach iterm [[$block findNet $leaf] getITerms] {
+      set other [$iterm getInst]
+      if { ![scan_register $other $routed_masters] } continue
+      set scan_in [[$other findITerm SI] getNet]
+      if { $scan_in eq "NULL" } continue
+      set previous ""
+      foreach driver [$scan_in getITerms] {
+        if { [$driver isOutputSignal] } { set previous [$driver getInst] }
+      }
+      if { $previous eq "" || ![scan_register $previous $routed_masters] } continue
+      set cost [expr { [distance $previous $first] + [distance $last $other] - [distance $previous $other] }]
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best $other
+      }
+    }
+  }
+  if { $best eq "" } { error "no scan chain on the clock of the new registers to join" }
   set scan_in [[$best findITerm SI] getNet]
   [$best findITerm SI] disconnect
-  [$inst findITerm SI] connect $scan_in
-  [$best findITerm SI] connect [[$inst findITerm QN] getNet]
-  puts "eco: [$inst getName] joins the scan chain before [$best getName] on [$leaf getName]"
+  foreach inst $chain {
+    [$inst findITerm SI] connect $scan_in
+    set scan_in [[$inst findITerm QN] getNet]
+  }
+  [$best findITerm SI] connect $scan_in
+  puts "eco: [llength $chain] new registers join the scan chain before [$best getName]"
 }
+
+# Chain report for the scan shift check: the frozen slice's, less the removed registers and with
+# the new ones in the chain that they joined
+set frozen_report [file join [file dirname $::env(ECO_FROZEN_DB)] reports scan_chains.txt]
+set channel [open $frozen_report]
+set frozen_lines [split [string trimright [read $channel]] "\n"]
+close $channel
+set joined ""
+if { [llength $chain] > 0 } {
+  foreach line $frozen_lines {
+    set fields [split $line " "]
+    if { [lindex $fields 2] eq [$best getName] } { set joined [lindex $fields 1] }
+  }
+  if { $joined eq "" } { error "[$best getName] is in no chain of $frozen_report" }
+}
+set lengths [dict create]
+set members {}
+# The names hold backslashes, so the lines are split on spaces and not read as Tcl lists.
+foreach line $frozen_lines {
+  lassign [split $line " "] - number word
+  if { $word eq "length" } continue
+  if { $word eq "lockup" || $word ni $eco_removed_registers } {
+    lappend members $line
+    if { $word ne "lockup" } { dict incr lengths $number }
+  }
+}
+foreach inst $chain {
+  lappend members "chain $joined [$inst getName]"
+  dict incr lengths $joined
+}
+set channel [open $build/reports/scan_chains.txt w]
+puts $channel [join $members "\n"]
+dict for {number length} $lengths { puts $channel "chain $number length $length" }
+close $channel
 
 # Clock pins that move to another clock
 foreach entry $eco_clock_pins {
@@ -366,8 +445,12 @@ detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_ro
   -output_drc $build/reports/eco_route_drc.rpt -verbose 1
 remove_route_keep_outs
 
-# Setup on the extracted parasitics of the routed patch. As before routing, only the new cells and
-# nets may be sized or buffered, and the nets that the repair changes are routed again.
+# Setup repair on the routed patch. As before routing, only the new cells and nets may be sized or
+# buffered, and the nets that the repair changes are routed again. The timer keeps the placement
+# estimate after extract_parasitics, so the repair works on the estimate and aims 30 ps above zero:
+# the routed hold repair's extraction of the same database has read the worst setup path 15 to 75 ps
+# lower. A repair on the extraction, read back from a parasitics file, ended 50 ps worse, because it
+# could not improve the nets that it had changed.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 stage_summary eco_routed
 set repaired_nets [net_signatures]
@@ -375,7 +458,7 @@ global_route -start_incremental
 foreach inst $held_cells { $inst setDoNotTouch 1 }
 foreach inst $locked_cells { $inst setPlacementStatus LOCKED }
 foreach net $held_nets { $net setDoNotTouch 1 }
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 30
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 foreach inst $locked_cells { $inst setPlacementStatus PLACED }
 foreach net $held_nets { $net setDoNotTouch 0 }

@@ -1,23 +1,25 @@
 Probe ports on the frozen slice for the parity ECO's rectification points
 --- a/rtl/voq_dequeue.sv
 +++ b/rtl/voq_dequeue.sv
-@@ -46,7 +46,9 @@
+@@ -46,7 +46,10 @@
    // cell served at the edge before, when its stream kept cells, and its successor
    output logic                 prior_valid,
    output logic [SW-1:0]        prior_stream,
 -  output logic [CELL_W-1:0]    prior_next
 +  output logic [CELL_W-1:0]    prior_next,
-+  output logic                 probe_take_drop,
-+  output logic                 probe_drr_word
++  output logic                 probe_drr_word,
++  output logic                 probe_drop_want,
++  output logic                 probe_drr_want
  );
  
    // lane state
-@@ -126,6 +128,8 @@
+@@ -126,6 +129,9 @@
    end
  
    assign read_cell = use_word ? next_cell : held_cell;
-+  assign probe_take_drop = take_drop;
 +  assign probe_drr_word  = drr_continue && drr_last;
++  assign probe_drop_want = drop_want;
++  assign probe_drr_want  = drr_want;
    assign read      = serve_valid;
  
    // DRR pick handshake; the search skips the stream that holds the turn at the next edge
@@ -43,7 +45,7 @@ Probe ports on the frozen slice for the parity ECO's rectification points
    always_comb begin
 --- a/rtl/voq_slice.sv
 +++ b/rtl/voq_slice.sv
-@@ -46,7 +46,22 @@
+@@ -46,7 +46,23 @@
    input  logic [7:0]        ring_in_data,
    input  logic              ring_in_sof,
    output logic [7:0]        ring_out_data,
@@ -52,22 +54,23 @@ Probe ports on the frozen slice for the parity ECO's rectification points
 +
 +  // rectification points of the parity ECO
 +  output logic              probe_serve_valid,
-+  output logic              probe_take_drop,
 +  output logic              probe_drr_word,
++  output logic              probe_drop_want,
++  output logic              probe_drr_want,
++  output logic              probe_queue_space,
++  output logic [47:0]       probe_nonempty,
 +  output logic [5:0]        probe_last_stream,
 +  output logic              probe_hit,
 +  output logic              probe_pick_take,
 +  output logic [47:0]       probe_flushing,
 +  output logic              probe_reset_n,
-+  output logic [5:0]        probe_event_stream,
-+  output logic [47:0]       probe_resume_stream,
 +  output logic [5:0]        probe_cell_stream,
 +  output logic              probe_faulted_cell,
 +  output logic              probe_write_bank
  );
  
    // chains are stitched after placement
-@@ -323,7 +338,8 @@
+@@ -323,7 +339,8 @@
      .prior_next     (prior_next),
      .pick_valid     (pick_valid),
      .pick_stream    (pick_stream),
@@ -77,32 +80,29 @@ Probe ports on the frozen slice for the parity ECO's rectification points
    );
  
    voq_dequeue u_dequeue (
-@@ -352,7 +368,9 @@
+@@ -352,7 +369,10 @@
      .last_stream      (last_stream),
      .prior_valid      (prior_valid),
      .prior_stream     (prior_stream),
 -    .prior_next       (prior_next)
 +    .prior_next       (prior_next),
-+    .probe_take_drop  (probe_take_drop),
-+    .probe_drr_word   (probe_drr_word)
++    .probe_drr_word   (probe_drr_word),
++    .probe_drop_want  (probe_drop_want),
++    .probe_drr_want   (probe_drr_want)
    );
  
    voq_read_queue u_read_queue (
-@@ -483,4 +501,19 @@
+@@ -483,4 +503,15 @@
      end
    end
  
 +  assign probe_serve_valid  = serve_valid;
++  assign probe_queue_space  = queue_space;
 +  assign probe_last_stream  = last_stream;
 +  assign probe_pick_take    = pick_take;
 +  assign probe_flushing     = flushing;
++  assign probe_nonempty     = nonempty;
 +  assign probe_reset_n      = reset_n;
-+  assign probe_event_stream = event_stream;
-+  always_comb begin
-+    for (int s = 0; s < STREAMS; s++) begin
-+      probe_resume_stream[s] = event_valid && (event_code == EVENT_RESUME) && (event_stream == SW'(s));
-+    end
-+  end
 +  assign probe_cell_stream  = cell_stream;
 +  assign probe_faulted_cell = faulted_now[cell_stream];
 +  assign probe_write_bank   = write_bank;

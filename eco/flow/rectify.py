@@ -97,6 +97,47 @@ class Patch:
     def classes(self, port):
         return self.found[port]
 
+    def depth(self, net):
+        """Gates between a net and the registers, ports and macros behind it, on the longest way"""
+        if not hasattr(self, "depths"):
+            self.depths = {}
+        work = [net]
+        while work:
+            top = work[-1]
+            if top in self.depths:
+                work.pop()
+                continue
+            inst, _ = self.database.driver.get(top, ("port", None))
+            if inst == "port" or self.database.kind(inst) not in ("comb", "buffer"):
+                self.depths[top] = 0
+                work.pop()
+                continue
+            inputs = [n for p, n in self.database.pins[inst].items() if self.database.direction(inst, p) != "OUTPUT"]
+            missing = [n for n in inputs if n not in self.depths]
+            if missing:
+                work += missing
+                continue
+            self.depths[top] = 1 + max((self.depths[n] for n in inputs), default=0)
+            work.pop()
+        return self.depths[net]
+
+    def cone(self, nets):
+        """Gates in the fan-in of nets, up to registers, macros and ports"""
+        gates = set()
+        work = list(nets)
+        seen = set()
+        while work:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            inst, _ = self.database.driver.get(net, ("port", None))
+            if inst == "port" or self.database.kind(inst) not in ("comb", "buffer"):
+                continue
+            gates.add(inst)
+            work += [n for p, n in self.database.pins[inst].items() if self.database.direction(inst, p) != "OUTPUT"]
+        return gates
+
     def roots(self, port):
         """Nets of either polarity whose driver is no buffer or inverter of another net of the class"""
         same, complement = self.classes(port)
@@ -142,28 +183,52 @@ class Patch:
 
     # New logic
 
-    def gate(self, master, **inputs):
+    def gate(self, master, vt="R", **inputs):
         self.count += 1
         output = f"eco_parity_net_{self.count}"
         pins = dict(inputs)
         pins["Y"] = output
-        self.cells[f"eco_parity_{self.count}"] = (f"{master}_ASAP7_75t_R", pins)
+        self.cells[f"eco_parity_{self.count}"] = (f"{master}_ASAP7_75t_{vt}", pins)
         return output
+
+    def clone(self, net):
+        """A copy of the gate that drives a frozen net, at the next drive strength in SLVT"""
+        inst, pin = self.database.driver[net]
+        master = self.database.masters[inst]
+        match = re.match(r"^(\w+?)x(\d+)_ASAP7_75t_\w+$", master)
+        if pin != "Y" or not match:
+            raise SystemExit(f"{inst} ({master}) cannot be copied")
+        stem, size = match.group(1), int(match.group(2))
+        for drive in (size + 1, size + 2, size):
+            if f"{stem}x{drive}_ASAP7_75t_SL" in self.database.directions:
+                inputs = {p: n for p, n in self.database.pins[inst].items() if p != pin}
+                return self.gate(f"{stem}x{drive}", "SL", **inputs)
+        raise SystemExit(f"{inst} ({master}) has no SLVT twin")
+
+    def best(self, port, positive):
+        """A net of the wanted polarity whose driver is no buffer or inverter of its class, else an
+        inverter of one"""
+        roots = self.roots(port)
+        for net, same in roots:
+            if same == positive:
+                return net
+        return self.positive(port) if positive else self.negative(port)
 
     def invert(self, net, master="INVx1"):
         if net not in self.inverters:
             self.inverters[net] = self.gate(master, A=net)
         return self.inverters[net]
 
-    def xor_tree(self, nets):
+    def xor_tree(self, nets, vt="R"):
         while len(nets) > 1:
-            nets = [self.gate("XOR2x1", A=nets[i], B=nets[i + 1]) if i + 1 < len(nets) else nets[i] for i in range(0, len(nets), 2)]
+            nets = [self.gate("XOR2x1", vt, A=nets[i], B=nets[i + 1]) if i + 1 < len(nets) else nets[i] for i in range(0, len(nets), 2)]
         return nets[0]
 
     def move_loads(self, net, replacement):
-        """Every load of a frozen net moves to its replacement"""
+        """Every load of a frozen net moves to its replacement, scan inputs apart"""
         for inst, pin in self.database.loads[net]:
-            self.moves.append((inst, pin, replacement))
+            if pin not in SCAN_PINS:
+                self.moves.append((inst, pin, replacement))
 
     def move_pin(self, inst, pin, replacement):
         self.moves.append((inst, pin, replacement))
@@ -207,30 +272,44 @@ def build(patch, database, streams):
     for entry in range(4):
         patch.move_pin(macro, f"wdata_in[{entry * ENTRY_W + CELL_W}]", write_parity)
 
-    # Check of the word read for the cell served at the last edge, on each entry of the macro word and
-    # then selected, so that the trees start at the macro output and not after the entry select
+    # Check of the word read for the cell served at the last edge: a tree on each entry of the macro
+    # word, then an AND-OR select by the entry, whose selects also carry the bypass, since these
+    # come from registers. The hold of the serve takes a copy of its own.
     read_entry = [patch.register_output(f"u_next_ptr.read_entry[{bit}]") for bit in range(2)]
-    entry_high = [patch.invert(net) for net in read_entry]
-    entries = [patch.xor_tree([database.pins[macro][f"rdata_out[{entry * ENTRY_W + bit}]"] for bit in range(CELL_W + 1)]) for entry in range(4)]
-    low_pair = patch.gate("AO22x1", A1=entries[0], A2=read_entry[0], B1=entries[1], B2=entry_high[0])
-    high_pair = patch.gate("AO22x1", A1=entries[2], A2=read_entry[0], B1=entries[3], B2=entry_high[0])
-    odd = patch.gate("AO22x1", A1=low_pair, A2=read_entry[1], B1=high_pair, B2=entry_high[1])
-    next_error = patch.gate("AND2x2", A=odd, B=patch.register_output("u_next_ptr.bypass_valid"))
+    entry_bits = [(net, patch.invert(net)) for net in read_entry]
+    no_bypass = patch.register_output("u_next_ptr.bypass_valid")
+    selects = [patch.gate("AND3x1", A=entry_bits[0][entry & 1], B=entry_bits[1][entry >> 1], C=no_bypass) for entry in range(4)]
+    entries = [patch.xor_tree([database.pins[macro][f"rdata_out[{entry * ENTRY_W + bit}]"] for bit in range(CELL_W + 1)], "SL") for entry in range(4)]
+    low_pair = patch.gate("AOI22x1", "SL", A1=entries[0], A2=selects[0], B1=entries[1], B2=selects[1])
+    high_pair = patch.gate("AOI22x1", "SL", A1=entries[2], A2=selects[2], B1=entries[3], B2=selects[3])
+    hold_error = patch.gate("NAND2x2", "SL", A=low_pair, B=high_pair)
+    next_error = patch.gate("NAND2x2", A=low_pair, B=high_pair)
 
-    # The loop serves nothing when the lane it takes goes on from a failed word. The lane choice
-    # enters the last gate, because the DRR lane's continue is the latest signal of the serve.
-    take_drop = patch.positive("probe_take_drop")
-    take_drr = patch.negative("probe_take_drop")
-    drr_word = patch.positive("probe_drr_word")
+    # The loop serves nothing when every lane that has work goes on from a failed word: the drop
+    # lane when it served at the last edge, and the DRR lane when it continues its turn from the word.
+    # The serve's last gate is rebuilt with the hold in it, and the DRR lane's want, the latest
+    # signal of the serve, enters that gate directly. So do the two late inputs of the frozen gate
+    # that tells whether the DRR lane goes on from the word, whose net also drives the read address
+    # of the loop; its shallowest input joins the error beside it.
     drop_word = patch.gate("NOR2x1", A=patch.register_output("u_dequeue.last_valid"), B=patch.register_output("u_dequeue.last_drop"))
-    word_held = None
+    no_drop = patch.best("probe_drop_want", False)
+    no_drr = patch.best("probe_drr_want", False)
+    no_space = patch.best("probe_queue_space", False)
+    drr_word = patch.best("probe_drr_word", True)
+    inst, _ = database.driver[drr_word]
+    if not database.masters[inst].startswith("AND3"):
+        raise SystemExit(f"{inst} ({database.masters[inst]}) drives the DRR lane's word flag, an AND3 is expected")
+    drr_inputs = sorted((database.pins[inst][pin] for pin in "ABC"), key=patch.depth)
+    held_drr = patch.gate("AND3x1", "SL", A=hold_error, B=no_drop, C=drr_inputs[0])
     for net, positive in patch.roots("probe_serve_valid"):
         if positive:
-            if word_held is None:
-                word_held = patch.gate("AO33x2", A1=take_drr, A2=next_error, A3=drr_word, B1=take_drop, B2=next_error, B3=drop_word)
-            replacement = patch.gate("AND2x2", A=net, B=patch.invert(word_held))
+            held_drop = patch.gate("AND3x1", "SL", A=hold_error, B=drop_word, C=no_drr)
+            held = patch.gate("AO21x2", "SL", A1=held_drr, A2=patch.clone(drr_word), B=held_drop)
+            replacement = patch.gate("AND2x2", "SL", A=net, B=patch.invert(held))
         else:
-            replacement = patch.gate("AO332x2", A1=take_drr, A2=next_error, A3=drr_word, B1=take_drop, B2=next_error, B3=drop_word, C1=net, C2=net)
+            drop_side = patch.gate("AO21x1", "SL", A1=hold_error, A2=drop_word, B=no_drop)
+            replacement = patch.gate("AO322x2", "SL", A1=held_drr, A2=drr_inputs[1], A3=drr_inputs[2],
+                                     B1=no_drr, B2=drop_side, C1=no_space, C2=no_space)
         patch.move_loads(net, replacement)
 
     # The pick is not loaded with the stream whose head would come from the failed word
@@ -245,67 +324,96 @@ def build(patch, database, streams):
     status = patch.register_input("u_regs.status[3]")
     patch.move_pin(status, "D", patch.gate("OR2x2", A=database.pins[status]["D"], B=parity_error))
 
-    # Stream decode of the error, by the low and the high three bits of the stream
-    def decode(port, value, first):
-        """Pins A to C of a gate that matches three bits of a probe bus with a value"""
-        return {letter: (patch.positive if (value >> bit) & 1 else patch.negative)(f"{port}[{first + bit}]") for letter, bit in zip("ABC", range(3))}
+    # Stream decode of the error, by the low and the high three bits of the stream. The stream's own
+    # nonempty flag stands in for the select by the stream, which comes late. The stream register
+    # gets one inverter of ours per bit, since its lines also carry the frozen select.
+    last_stream = []
+    for bit in range(6):
+        positive = patch.gate("INVx2", A=patch.register_output(f"u_dequeue.last_stream[{bit}]"))
+        last_stream.append((patch.gate("INVx2", A=positive), positive))
 
-    error_low = [patch.gate("AND3x1", **decode("probe_last_stream", value, 0)) for value in range(8)]
-    error_high = [patch.gate("AND4x1", D=parity_error, **decode("probe_last_stream", value, 3)) for value in range(streams // 8)]
+    def decode(value, first):
+        """Pins B to D of a gate that matches three bits of the stream with a value"""
+        return {letter: last_stream[first + bit][(value >> bit) & 1] for letter, bit in zip("BCD", range(3))}
 
-    # Broken flag of each stream, held inverted as the fault flags: the stream reads as faulted.
+    last_valid = patch.invert(patch.register_output("u_dequeue.last_valid"))
+    error_low = [patch.gate("AND4x1", A=last_valid, **decode(value, 0)) for value in range(8)]
+    error_high = [patch.gate("AND4x1", A=next_error, **decode(value, 3)) for value in range(streams // 8)]
+
+    # Broken flag of each stream, held inverted as the fault flags. The fault flag is set at the
+    # break and while the stream is broken, so the stream reads as faulted with no further gates
+    # and takes no RESUME.
     reset = patch.negative("probe_reset_n")
     broken = []
     for stream in range(streams):
-        low = error_low[stream % 8]
-        high = error_high[stream // 8]
         name = next(inst for inst in patch.patched_registers if base_name(inst) == f"u_queue_state.broken[{stream}]")
         output = f"eco_parity_broken_{stream}"
-        breaks = patch.gate("NAND2x1", A=high, B=low)
-        hold = patch.gate("OAI21x1", A1=reset, A2=output, B=breaks)
+        breaks = patch.gate("NAND3x1", A=error_high[stream // 8], B=error_low[stream % 8], C=patch.positive(f"probe_nonempty[{stream}]"))
+        hold = patch.gate("AOI21x1", A1=output, A2=breaks, B=reset)
         patch.registers[name] = ("DFFHQNx2_ASAP7_75t_R", {"D": hold, "QN": output, "CLK": None})
         broken.append(output)
 
-        not_faulted = patch.register_output(f"u_queue_state.faulted[{stream}]")
-        patch.move_loads(not_faulted, patch.gate("AND2x2", A=not_faulted, B=output))
+        faulted = patch.register_input(f"u_queue_state.faulted[{stream}]")
+        patch.move_pin(faulted, "D", patch.gate("OR2x2", A=database.pins[faulted]["D"], B=hold))
 
-        # It stops flushing and takes no RESUME. A FAULT changes nothing, and a FLUSH loads a count
-        # that the flushing flag masks. The RESUME is gated at the stream's decode, because the
-        # event path leaves too little slack for a select of the flag by the event's stream.
-        for port in (f"probe_flushing[{stream}]", f"probe_resume_stream[{stream}]"):
-            for net, positive in patch.roots(port):
-                if positive:
-                    patch.move_loads(net, patch.gate("AND2x2", A=net, B=output))
-                else:
-                    patch.move_loads(net, patch.gate("OR2x2", A=net, B=patch.invert(output, "INVx2")))
+    # Broken flag of a stream chosen by a stream register (inverted bits), through a decode of its
+    # own and a tree of inverting gates. No stream past the last one is broken.
+    def broken_of(inverted):
+        lines = [(net, patch.gate("INVx2", A=net)) for net in inverted]
 
-        # Where synthesis folded the decode into the fault flag's next state, the flag is set from
-        # the broken flag out of reset instead.
-        if not patch.roots(f"probe_resume_stream[{stream}]"):
-            faulted = patch.register_input(f"u_queue_state.faulted[{stream}]")
-            held = patch.gate("NOR2x1", A=output, B=reset)
-            patch.move_pin(faulted, "D", patch.gate("OR2x2", A=database.pins[faulted]["D"], B=held))
+        def not_decode(value, first):
+            return patch.gate("NAND3x1", **{letter: lines[first + bit][(value >> bit) & 1] for letter, bit in zip("ABC", range(3))})
+
+        low = [not_decode(value, 0) for value in range(8)]
+        high = [not_decode(value, 3) for value in range(streams // 8)]
+        level = [patch.gate("NOR3x1", A=broken[stream], B=low[stream % 8], C=high[stream // 8]) for stream in range(streams)]
+        positive = True
+        while len(level) > 1:
+            kind = "NOR" if positive else "NAND"
+            groups = [level[i:i + 3] for i in range(0, len(level), 3)]
+            level = [patch.gate(f"{kind}{len(group)}x1", **dict(zip("ABC", group))) if len(group) > 1 else patch.invert(group[0]) for group in groups]
+            positive = not positive
+        return level[0] if positive else patch.invert(level[0])
+
+    # The drop lane leaves a stream that breaks, also one that it starts on at the same edge: its
+    # active flag is cleared when the error names the stream that its register takes. This keeps
+    # the broken flags out of the lane choice. The search for the next stream to drop takes the flag
+    # of each stream: a flushing flag is masked where it enters the logic of the drop lane's
+    # registers outside the drop lane's own want, and nowhere else.
+    same_bits = []
+    for bit in range(6):
+        taken = database.pins[patch.register_input(f"u_dequeue.drop_stream[{bit}]")]["D"]
+        same_bits.append(patch.gate("XNOR2x1", "SL", A=last_stream[bit][1], B=taken))
+    same_low = patch.gate("AND3x1", "SL", A=same_bits[0], B=same_bits[1], C=same_bits[2])
+    same_high = patch.gate("AND3x1", "SL", A=same_bits[3], B=same_bits[4], C=same_bits[5])
+    active = patch.register_input("u_dequeue.drop_active")
+    leaves = patch.gate("NAND3x1", "SL", A=parity_error, B=same_low, C=same_high)
+    patch.move_pin(active, "D", patch.gate("AND2x2", "SL", A=database.pins[active]["D"], B=leaves))
+    drop_registers = [inst for inst in database.masters if database.kind(inst) == "seq"
+                      and re.match(r"^u_dequeue\.drop_(stream|head|active)\b", base_name(inst))]
+    search = patch.cone([database.pins[inst]["D"] for inst in drop_registers]) - patch.cone(sum(patch.classes("probe_drop_want"), []))
+    for stream in range(streams):
+        same, complement = patch.classes(f"probe_flushing[{stream}]")
+        members = set(same) | set(complement)
+        replacements = {}
+        for net in same + complement:
+            for inst, pin in database.loads[net]:
+                if inst not in search or any(other in members for p, other in database.pins[inst].items() if database.direction(inst, p) == "OUTPUT"):
+                    continue
+                if net not in replacements:
+                    if net in same:
+                        replacements[net] = patch.gate("AND2x2", A=net, B=broken[stream])
+                    else:
+                        replacements[net] = patch.gate("OR2x2", A=net, B=patch.invert(broken[stream]))
+                patch.move_pin(inst, pin, replacements[net])
+        if not replacements:
+            raise SystemExit(f"the flushing flag of stream {stream} does not enter the drop search")
 
     # The fault state that an arriving cell meets, for its credit and its placement: a RESUME in the
-    # same cycle may not clear it for a broken stream. The flag is selected by the cell's stream
-    # through a decode of its own and a tree of inverting gates, since the fault state has only about
-    # 60 ps of slack. A cell of an unknown stream selects nothing and keeps the frozen fault state.
-    inverted = [patch.register_output(f"u_input.cell_stream[{bit}]") for bit in range(6)]
-    lines = [(inverted[bit], patch.gate("INVx2", A=inverted[bit])) for bit in range(6)]
-
-    def not_decode(value, first):
-        return patch.gate("NAND3x1", **{letter: lines[first + bit][(value >> bit) & 1] for letter, bit in zip("ABC", range(3))})
-
-    cell_low = [not_decode(value, 0) for value in range(8)]
-    cell_high = [not_decode(value, 3) for value in range(streams // 8)]
-    level = [patch.gate("NOR3x1", A=broken[stream], B=cell_low[stream % 8], C=cell_high[stream // 8]) for stream in range(streams)]
-    high = True
-    while len(level) > 1:
-        kind = "NOR" if high else "NAND"
-        groups = [level[i:i + 3] for i in range(0, len(level), 3)]
-        level = [patch.gate(f"{kind}{len(group)}x1", **dict(zip("ABC", group))) if len(group) > 1 else patch.invert(group[0]) for group in groups]
-        high = not high
-    cell_bad = level[0] if high else patch.invert(level[0])
+    # same cycle may not clear it for a broken stream. The fault state has only about 60 ps of slack,
+    # so the flag is selected by the cell's stream beside it. A cell of an unknown stream keeps the
+    # frozen fault state.
+    cell_bad = broken_of([patch.register_output(f"u_input.cell_stream[{bit}]") for bit in range(6)])
     for net, positive in patch.roots("probe_faulted_cell"):
         if positive:
             patch.move_loads(net, patch.gate("OR2x2", A=net, B=cell_bad))
