@@ -362,3 +362,13 @@ standard-cell area without macros and taps.
      - 0 router markers
      - 
      - slice-parity-eco.rst (1.27% of instances changed; equivalence in two proofs)
+   * - W5, make-signoff-2 (clean clone of ab09171)
+     - both
+     - GDS, whole sign-off
+     - +40.5 top, +69.4 slice (sign-off)
+     - 0
+     - +10.2 top, +10.1 slice (FF, sign-off)
+     - 
+     - top: M4.W.3 only (tool), 24,854
+     - 
+     - make-signoff-2.rst (slice SIGNOFF PASS; top 27 pass, record fails on its stale row, 2 open)

@@ -16,15 +16,16 @@ voq_slice,timed_endpoints,40596
 voq_slice,wire_length_um,389249
 voq_top,bench_egress_gbps,512
 voq_top,bench_idle_latency_cycles,13
-voq_top,cell_area_um2,6194.5
+voq_top,cell_area_um2,6464.8
 voq_top,core_area_um2,181660
 voq_top,die_area_um2,323904
 voq_top,excepted_endpoints,564
 voq_top,exceptions,16
-voq_top,hold_slack_ns,0.005107
+voq_top,hold_slack_ns,0.010215
 voq_top,max_delays_ns,16
 voq_top,period_ns,1
-voq_top,setup_slack_ns,0.028948
+voq_top,power_mw,544.292
+voq_top,setup_slack_ns,0.040537
 voq_top,synth_cells,22428
 voq_top,timed_endpoints,51534
-voq_top,wire_length_um,1.37383e+06
+voq_top,wire_length_um,1.37231e+06
