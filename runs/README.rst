@@ -372,3 +372,13 @@ standard-cell area without macros and taps.
      - top: M4.W.3 only (tool), 24,854
      - 
      - make-signoff-2.rst (slice SIGNOFF PASS; top 27 pass, record fails on its stale row, 2 open)
+   * - S1, first whole run of voq_slice_eco on E2
+     - slice (ECO)
+     - whole sign-off
+     - +25.8 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - eco-signoff-1.rst (23 pass; the bench reaches inside the design)

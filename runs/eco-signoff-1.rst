@@ -1,0 +1,69 @@
+Parity ECO: first sign-off runs of the ECO configurations
+=========================================================
+
+The ECO'd slice of run E2 (trial build ``t7``, whose frozen start has the same routed DEF as the
+slice of make-signoff-2) had its
+first whole run of ``signoff/voq_slice_eco.toml``, with the sources, patches and configurations of
+db220a7. The top with that slice was built by the top's timing ECO stage and fill from the routed
+top of make-signoff-2, and ``signoff/voq_top_eco.toml`` ran on it without DRC and record (section
+below).
+
+Slice
+-----
+
+::
+
+  SIGNOFF FAIL voq_slice_eco (not signed off): 23 passed; failed: design, mutants, gatesim, frozen, power, ir, record
+
+Passed: equiv, rtl, slack (48 of 48), clocks, electrical, corners, sdc, constrained, exceptions,
+crossings, placement, grid, routing, LVS, DRC (0 beyond the stock classes), macros, size,
+structure, coverage, bench (20 of 20) and goals (the changed-instance goal, 550 of at most 1,296).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - frozen slice (make-signoff-2)
+     - ECO'd slice
+   * - setup at SS
+     - +69.4 ps
+     - +25.8 ps
+   * - hold at FF, SS
+     - +10.1 ps, +36.2 ps
+     - +10.1 ps, +36.0 ps
+   * - placed cells
+     - 40,714
+     - 41,254
+   * - instances added, removed, resized, moved
+     -
+     - 545, 5, 0, 0
+   * - signal wire length
+     - 389,249 um
+     - 397,715 um
+   * - DRC beyond the stock classes, router markers
+     - 0, 0
+     - 0, 0
+   * - clock latency at SS
+     - 240.8 ps
+     - 241.3 ps
+   * - power, IR drop
+     - 65.5 mW, 0.41%
+     - not measured (the bench did not build)
+
+The failures, with their causes:
+
+* design: ``bench/runs: 16 runs (at most 12)`` and ``bench/inside: 64 places where the bench
+  reaches inside the design``. The parity runs of ``eco/tb.patch`` read the enqueue, the head flops,
+  the free lists and the next-pointer array inside the slices, which sign-off's bench rules forbid,
+  and they add four runs to the twelve of the frozen bench.
+* gatesim, mutants, power and ir: the bench does not build on a netlist, since those internal
+  names do not exist there (``Can't find definition of 'enq_valid' in dotted variable/method:
+  'dut.u_slice0.enq_valid'``).
+* frozen: ``placement: 5 changes``, the five frozen cells that the ECO removes because the netlist
+  patch moved every load they had. The configuration now lists them under ``except`` with that
+  reason.
+* record: runs/signoff.csv had no rows for ``voq_slice_eco``. The first passing run records them.
+
+Fix that follows: the parity runs must learn and corrupt the next-pointer entries through the
+macro model and a package of the bench, and fit into at most twelve runs with the frozen ones.
+That rework is open.
