@@ -47,8 +47,9 @@ The parity ECO (the specification's Parity ECO section, patches in `eco/`) is op
 it meets its flow targets in run E2 ([runs/slice-parity-eco.rst](runs/slice-parity-eco.rst)):
 setup +10.4 ps at SS, hold +12.1 ps at FF, dequeue loop 360.8 ps, 0 router markers, 545 instances
 added and 5 removed (1.27% of 43,226), and equivalence with the patched RTL proved in two steps.
-A first whole sign-off run of `voq_slice_eco` on that build passed equiv, rtl, slack, LVS, DRC,
-routing, coverage and most other checks, but failed the bench rules: the parity runs reach inside
+A first whole sign-off run of `voq_slice_eco` on that build
+([runs/eco-signoff-1.rst](runs/eco-signoff-1.rst)) passed 23 checks, among them equiv, rtl, slack
+(setup +25.8 ps at SS, hold +10.1 ps at FF), LVS, DRC and the changed-instance goal, but failed the bench rules: the parity runs reach inside
 the design and the bench has 16 runs against at most 12, so gate-level simulation, mutants and
 power could not build. The top takes the ECO'd slice's views through its own timing ECO stage,
 which changed no net in a trial, and its frozen check passed. No whole run of `voq_top_eco` has
