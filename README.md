@@ -10,9 +10,9 @@ enters and one leaves per cycle at 1.0 GHz on ASAP7.
 
 ![routed top: eight slices around the spine](doc/figures/voq_top.png)
 
-The routed top (840 x 385.6 um) of commit `b114dd5` with its eight slices outlined and named,
-drawn from its GDS by `make pictures` (metal layers dimmed; the SRAM macros have no layout in the
-kit). The top of `ab09171` differs from it only in the routed ECO stages. The slice picture,
+The routed top (840 x 385.6 um) of commit `ab09171` (run make-signoff-2) with its eight slices
+outlined and named, drawn from its GDS by `make pictures` (metal layers dimmed; the SRAM macros have
+no layout in the kit). The slice picture,
 [doc/figures/voq_slice.png](doc/figures/voq_slice.png), outlines and names its 13 macros.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
