@@ -6,7 +6,7 @@ eight slice instances, reads the top's SPEF and each slice copy's SPEF under its
 times the top's constraints with propagated clocks, one session for each mode and corner. These are
 the summaries and the worst paths of run make-signoff-2 (commit ``ab09171``); the full reports are
 ``setup_MODE_CORNER.rpt``, ``hold_MODE_CORNER.rpt`` and ``boundary_*.rpt`` under
-``build/own_checks/flat_timing``. The ECO'd layouts have not been timed flat yet.
+``build/own_checks/flat_timing``.
 
 ::
 
@@ -89,3 +89,15 @@ stage repairs to::
          -467.4   data arrival time
   -------------------------------------------------------
            12.1   slack (MET)
+
+ECO'd layouts
+-------------
+
+The same check on the ECO'd slice of run E2 inside the ECO'd top of the trial in eco-signoff-1.rst
+(not yet a ``make signoff`` run) passes too. Setup at SS falls to the ECO'd slice's own margin on its
+queue counts, and hold at FF to +5.7 ps::
+
+  pass  flat func SS  setup wns 10.3 ps tns 0.0 ps  hold wns 25.9 ps tns 0.0 ps  0 lines of unconstrained endpoints
+  pass  flat shift SS  setup wns 4636.9 ps tns 0.0 ps  hold wns 25.9 ps tns 0.0 ps  0 lines of unconstrained endpoints
+  pass  flat func FF  setup wns 212.1 ps tns 0.0 ps  hold wns 5.7 ps tns 0.0 ps  0 lines of unconstrained endpoints
+  pass  flat shift FF  setup wns 4764.0 ps tns 0.0 ps  hold wns 5.7 ps tns 0.0 ps  0 lines of unconstrained endpoints

@@ -99,8 +99,8 @@ configurations then need a whole run, the ECO's before-and-after record at both 
 `signoff run --release`. The top's mutant run keeps three survivors that need better tests (a stuck
 write-mask bit of a free-list regfile, an inverted read-data hold term and a stuck sample in the
 ring node), and two hand-made mutants of the ECO survive (one equivalent, one a one-cycle pick block
-that no run observes). CI took 30.8 minutes in the last clean-clone trial on a loaded machine,
-against the 20-minute aim.
+that no run observes). CI (`.ci/run` with an empty HOME) took 15.5 minutes in a clean-clone trial of `422e307`, with 8 of
+8 steps passed, beside two sign-off runs on the same machine.
 
 ## Using it
 
