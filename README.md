@@ -106,7 +106,7 @@ that no run observes). CI (`.ci/run` with an empty HOME) took 15.5 minutes in a 
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, and the early constraint checks of both levels, in three lanes side by side on 15 cores; about 30 minutes on a loaded machine, most of it the mutants |
+| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, and the early constraint checks of both levels, in three lanes side by side on 15 cores; 15.5 minutes in the last clean-clone trial, most of it the mutants |
 | `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; frozen and ECO side by side) and our own checks on both designs, including the placement of the top's M4.W.3 markers (outside CI); fails unless all four give SIGNOFF PASS and every own check passes |
 | `make views` | the hand-off views of both levels of the ECO'd design (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC), gathered under `build/handoff/voq_slice` and `build/handoff/voq_top`; the frozen top's views stay under `build/top/views` |
 | `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
