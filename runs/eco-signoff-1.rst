@@ -67,3 +67,20 @@ The failures, with their causes:
 Fix that follows: the parity runs must learn and corrupt the next-pointer entries through the
 macro model and a package of the bench, and fit into at most twelve runs with the frozen ones.
 That rework is open.
+
+Top
+---
+
+The top's timing ECO stage read the ECO'd slice's views on the routed top of make-signoff-2 and
+changed nothing (0 nets touched, 0 router markers), so the ECO'd top differs from the frozen one only
+in the slice layout that its GDS merges. Its run left out DRC and record::
+
+  SIGNOFF FAIL voq_top_eco (not signed off): 22 passed; failed: design, mutants, gatesim, placement, power, ir, levels; not run: antenna, drc, rebuilt, faults, record
+
+Passed: frozen (6 of 6: ports, pins, pin order, outline, placement and clock tree; 0 cells added,
+removed, resized or moved, 0 nets rerouted), equiv, rtl, slack (setup +40.5 ps at SS, hold +10.2 ps
+at FF, as on the frozen top), clocks, electrical, LVS with the ECO'd slice's GDS, routing, grid and
+the goals. design, gatesim, mutants, power and ir failed on the same bench as the slice. placement
+is the legality check's internal error, whose pending row then covered only ``voq_top`` and now
+covers both top configurations. levels failed because no passing run of the ECO'd slice has judged
+its GDS yet.
