@@ -52,8 +52,9 @@ A first whole sign-off run of `voq_slice_eco` on that build
 (setup +25.8 ps at SS, hold +10.1 ps at FF), LVS, DRC and the changed-instance goal, but failed the bench rules: the parity runs reach inside
 the design and the bench has 16 runs against at most 12, so gate-level simulation, mutants and
 power could not build. The top takes the ECO'd slice's views through its own timing ECO stage,
-which changed no net in a trial, and its frozen check passed. No whole run of `voq_top_eco` has
-been made, and no `signoff run --release`.
+which changed no net in a trial. A run of `voq_top_eco` on it without DRC passed 22 checks, the
+frozen check among them (0 cells changed), and failed on the same bench. No whole run of
+`voq_top_eco` has been made, and no `signoff run --release`.
 
 RTL freeze is declared at commit `7735340`: `rtl/` has not changed since. The frozen outline is
 200 x 162.8 um for the slice and 840 x 385.6 um for the top, and both levels' locked limits hold it
