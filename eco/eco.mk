@@ -6,7 +6,8 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/design.patch
 ECO_INPUTS := $(sort $(wildcard rtl/*.sv models/*.v tb/*.sv)) tb/bench.f design.json $(ECO_PATCHES) eco/eco.mk
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 ECO_BENCH_SIM := $(ECO_BENCH_DIR)/obj/Vvoq_tb
-ECO_BENCH_RUNS = $(BENCH_RUNS) parity_traffic parity_isolation parity_unused parity_bits
+# The sign-off bench takes twelve runs at most, so two short frozen runs share one
+ECO_BENCH_RUNS = $(filter-out credit_return late_sender,$(BENCH_RUNS)) late_sender_credit_return parity
 
 .PHONY: eco-src eco-bench eco-bench-build eco-force
 eco-force:
@@ -45,7 +46,7 @@ eco-bench: $(ECO_BENCH_SIM)
 	  if [ $$run = random ]; then args="$$args +seed=1"; fi; \
 	  $(ECO_BENCH_SIM) $$args +period_ns=1 > $(ECO_BENCH_DIR)/$$run.log 2>&1; \
 	  result=$$(grep -v '^- ' $(ECO_BENCH_DIR)/$$run.log | tail -n 1); \
-	  printf '%-17s %s\n' $$run "$$result"; \
+	  printf '%-26s %s\n' $$run "$$result"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed

@@ -1,3 +1,42 @@
+--- a/models/fakeregfile_128x64.v
++++ b/models/fakeregfile_128x64.v
+@@ -36,4 +36,36 @@
+       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+   end
+ 
++  // Testbench hooks of the parity runs. The slice number comes from the instance path, and the
++  // bench sees the writes and patches words only through its package.
++  integer slice;
++
++  initial begin : find_slice
++    string path;
++    path = $sformatf("%m");
++    slice = -1;
++    for (int index = 0; index + 7 < path.len(); index++)
++      if (path.substr(index, index + 6) == "u_slice" && path[index + 7] >= "0" && path[index + 7] <= "7")
++        slice = path[index + 7] - "0";
++  end
++
++  always @(posedge wclk) begin
++    if (wen_in === 1'b1 && slice >= 0)
++      voq_ref_pkg::next_writes.push_back('{slice, int'(waddr_in), wmask_in, wdata_in});
++  end
++
++  // Patches land between edges, away from the read and the write
++  always @(negedge wclk) begin : patch
++    voq_ref_pkg::next_patch_t request;
++    int count;
++    count = voq_ref_pkg::next_patches.size();
++    repeat (count) begin
++      request = voq_ref_pkg::next_patches.pop_front();
++      if (request.slice == slice)
++        mem[request.word] = (mem[request.word] & ~request.clear) ^ request.flip;
++      else
++        voq_ref_pkg::next_patches.push_back(request);
++    end
++  end
++
+ endmodule
 --- a/tb/voq_ref_pkg.sv
 +++ b/tb/voq_ref_pkg.sv
 @@ -43,6 +43,7 @@
@@ -8,9 +47,29 @@
    localparam int RETURN_BIT = 4;
  
    // Cells that the bench sends on purpose without a credit carry this bit in their sequence number
-@@ -150,7 +151,9 @@
+@@ -149,8 +150,29 @@
+     int left;
    } watch_t;
  
++  // Next-pointer macro of each slice, seen through its model: every write, and patches of stored
++  // words that the model applies between clock edges
++  typedef struct {
++    int slice;
++    int word;
++    logic [63:0] mask;
++    logic [63:0] data;
++  } next_write_t;
++
++  typedef struct {
++    int slice;
++    int word;
++    logic [63:0] clear;
++    logic [63:0] flip;
++  } next_patch_t;
++
++  next_write_t next_writes[$];
++  next_patch_t next_patches[$];
++
    // Scoreboard. Cells, returns and events that share a cycle at the ports meet in one cycle at
 -  // the slice, so every rule below counts port cycles.
 +  // the slice, so every rule below counts port cycles. A stream with a corrupt next-pointer entry
@@ -19,7 +78,7 @@
    class voq_board;
      cell_t queue[CODES][$];
      int outstanding[CODES];
-@@ -164,6 +167,11 @@
+@@ -164,6 +186,11 @@
      longint delivered[CODES];
      longint delivered_total;
      longint dropped_total;
@@ -31,7 +90,7 @@
      int watch_worst;
      int errors;
      int error_limit = 20;
-@@ -189,6 +197,10 @@
+@@ -189,6 +216,10 @@
          fault_cycle[code] = 0;
          resume_cycle[code] = 0;
          drop_floor[code] = 0;
@@ -42,7 +101,7 @@
        end
      endfunction
  
-@@ -207,6 +219,11 @@
+@@ -207,6 +238,11 @@
          refused[key(code, seq)] = 1;
          return;
        end
@@ -54,7 +113,7 @@
        entry.seq = seq;
        entry.sent = cycle;
        entry.flush = 0;
-@@ -218,7 +235,7 @@
+@@ -218,7 +254,7 @@
      // Events
      function void event_seen(int code, logic [1:0] kind, longint cycle);
        watch_t watch;
@@ -63,7 +122,7 @@
          return;
        case (kind)
          FAULT: begin
-@@ -275,6 +292,10 @@
+@@ -275,6 +311,10 @@
          error($sformatf("cycle %0d: stream 0x%0h cell 0x%0h left although it was sent without a credit or during reset", cycle, code, seq));
          return -1;
        end
@@ -74,7 +133,7 @@
        while (queue[code].size() > 0 && queue[code][0].seq != seq) begin
          head = queue[code].pop_front();
          if (head.flush == 0) begin
-@@ -321,6 +342,44 @@
+@@ -321,6 +361,44 @@
        return latency;
      endfunction
  
@@ -137,151 +196,289 @@
    endtask
  
    // Ring accesses
-@@ -2006,6 +2008,510 @@
+@@ -2006,6 +2008,650 @@
      drain_and_check();
    endtask
  
 +  // ---------------------------------------------------------------- parity
-+  // The parity runs reach into the slices: the next-pointer macro's array to corrupt an entry, the
-+  // head flops to walk a list, the enqueue to learn which cell number holds which cell, and the free
-+  // lists to count the cells in use.
-+  `define SLICE(k) dut.u_slice``k
-+  `define NEXT_WORDS(k) dut.u_slice``k.u_next_ptr.u_next.g_d128.u_regfile.mem
++  // The bench learns which cell number holds which cell from the next-pointer writes that the
++  // macro model logs. A write links the stream's tail to the cell that reached the ports a fixed
++  // number of cycles earlier, and that number is measured once per run.
++  typedef struct {
++    int code;
++    int unsigned seq;
++    int unsigned previous;
++  } arrival_t;
 +
++  arrival_t arrivals[longint];
++  int unsigned last_seq[CODES];
++  int link_delay[SLICES];
++  longint first_link[SLICES];
++  int cell_code[SLICES][CELLS];
 +  int unsigned cell_seq[SLICES][CELLS];
++  logic [15:0] cell_entry[SLICES][CELLS];
++  bit cell_held[SLICES][CELLS];
 +
-+  `define ENQUEUE_MONITOR(k) \
-+    always @(negedge clk) \
-+      if (`SLICE(k).enq_valid === 1'b1) \
-+        cell_seq[k][`SLICE(k).enq_cell] = `SLICE(k).cell_desc[47:16];
++  initial begin
++    foreach (link_delay[slice]) begin
++      link_delay[slice] = -1;
++      first_link[slice] = -1;
++    end
++    foreach (cell_code[slice, number]) begin
++      cell_code[slice][number] = -1;
++      cell_held[slice][number] = 0;
++    end
++  end
 +
-+  `ENQUEUE_MONITOR(0)
-+  `ENQUEUE_MONITOR(1)
-+  `ENQUEUE_MONITOR(2)
-+  `ENQUEUE_MONITOR(3)
-+  `ENQUEUE_MONITOR(4)
-+  `ENQUEUE_MONITOR(5)
-+  `ENQUEUE_MONITOR(6)
-+  `ENQUEUE_MONITOR(7)
++  // Cells accepted at the ports, by cycle
++  always @(posedge clk) begin
++    arrival_t arrival;
++    if (rst_n !== 1'b1) begin
++      foreach (cell_held[slice, number])
++        cell_held[slice][number] = 0;
++    end else if (in_valid === 1'b1 && !ignoring && (in_desc[47:16] & REFUSED_SEQ) == 0) begin
++      arrival.code = int'(in_stream);
++      arrival.seq = in_desc[47:16];
++      arrival.previous = last_seq[arrival.code];
++      last_seq[arrival.code] = arrival.seq;
++      arrivals[cycle] = arrival;
++    end
++    if (arrivals.exists(cycle - 64))
++      arrivals.delete(cycle - 64);
++  end
 +
-+  function automatic logic [63:0] next_word(int slice, int index);
-+    case (slice)
-+      0: return `NEXT_WORDS(0)[index];
-+      1: return `NEXT_WORDS(1)[index];
-+      2: return `NEXT_WORDS(2)[index];
-+      3: return `NEXT_WORDS(3)[index];
-+      4: return `NEXT_WORDS(4)[index];
-+      5: return `NEXT_WORDS(5)[index];
-+      6: return `NEXT_WORDS(6)[index];
-+      default: return `NEXT_WORDS(7)[index];
-+    endcase
++  always @(negedge clk)
++    while (next_writes.size() > 0)
++      link_seen(next_writes.pop_front());
++
++  function automatic void link_seen(next_write_t write);
++    int lane;
++    int tail;
++    int number;
++    logic [15:0] entry;
++    longint arrived;
++    lane = 0;
++    for (int index = 1; index < 4; index++)
++      if (write.mask[16 * index])
++        lane = index;
++    tail = 4 * write.word + lane;
++    entry = write.data[16 * lane +: 16];
++    number = int'(entry[8:0]);
++    cell_entry[write.slice][tail] = entry;
++    if (^entry[9:0] !== 1'b0 || entry[15:10] !== 6'd0)
++      error($sformatf("slice %0d wrote next-pointer entry 0x%04h for cell number %0d, parity or spare bits wrong", write.slice, entry, tail));
++    if (link_delay[write.slice] < 0) begin
++      if (first_link[write.slice] < 0)
++        first_link[write.slice] = cycle;
++      return;
++    end
++
++    arrived = cycle - link_delay[write.slice];
++    if (!arrivals.exists(arrived) || slice_of(arrivals[arrived].code) != write.slice) begin
++      error($sformatf("slice %0d linked cell number %0d behind %0d, but no cell of the slice arrived in cycle %0d", write.slice, number, tail, arrived));
++      return;
++    end
++    if (cell_held[write.slice][number])
++      error($sformatf("slice %0d took cell number %0d for stream 0x%0h, but it still holds cell %0d of stream 0x%0h",
++                      write.slice, number, arrivals[arrived].code, cell_seq[write.slice][number], cell_code[write.slice][number]));
++    cell_code[write.slice][number] = arrivals[arrived].code;
++    cell_seq[write.slice][number] = arrivals[arrived].seq;
++    cell_code[write.slice][tail] = arrivals[arrived].code;
++    cell_seq[write.slice][tail] = arrivals[arrived].previous;
++    if (board.broken[arrivals[arrived].code])
++      cell_held[write.slice][number] = 1;
 +  endfunction
 +
-+  task automatic next_word_write(int slice, int index, logic [63:0] word);
-+    case (slice)
-+      0: `NEXT_WORDS(0)[index] = word;
-+      1: `NEXT_WORDS(1)[index] = word;
-+      2: `NEXT_WORDS(2)[index] = word;
-+      3: `NEXT_WORDS(3)[index] = word;
-+      4: `NEXT_WORDS(4)[index] = word;
-+      5: `NEXT_WORDS(5)[index] = word;
-+      6: `NEXT_WORDS(6)[index] = word;
-+      default: `NEXT_WORDS(7)[index] = word;
-+    endcase
++  // Port-to-write delay of each slice, from the second cell of a faulted stream
++  task automatic measure_link_delay();
++    int unsigned second[SLICES];
++    for (int slice = 0; slice < SLICES; slice++)
++      send_event(code_of(slice, STREAMS - 1), FAULT);
++    step(SLICES + 4);
++    for (int slice = 0; slice < SLICES; slice++) begin
++      second[slice] = sender.next_seq[code_of(slice, STREAMS - 1)] + 1;
++      repeat (2) sender.direct.push_back(code_of(slice, STREAMS - 1));
++    end
++    wait_direct(100);
++    step(40);
++    for (int slice = 0; slice < SLICES; slice++) begin
++      foreach (arrivals[arrived])
++        if (arrivals[arrived].code == code_of(slice, STREAMS - 1) && arrivals[arrived].seq == second[slice])
++          link_delay[slice] = int'(first_link[slice] - arrived);
++      if (link_delay[slice] < 0)
++        error($sformatf("no next-pointer write seen for slice %0d", slice));
++      send_event(code_of(slice, STREAMS - 1), RESUME);
++    end
++    $display("parity: next-pointer writes %0d cycles after the cell at the ports", link_delay[0]);
++    wait_idle();
 +  endtask
 +
-+  function automatic int head_of(int slice, int stream);
-+    case (slice)
-+      0: return int'(`SLICE(0).u_queue_state.head[stream]);
-+      1: return int'(`SLICE(1).u_queue_state.head[stream]);
-+      2: return int'(`SLICE(2).u_queue_state.head[stream]);
-+      3: return int'(`SLICE(3).u_queue_state.head[stream]);
-+      4: return int'(`SLICE(4).u_queue_state.head[stream]);
-+      5: return int'(`SLICE(5).u_queue_state.head[stream]);
-+      6: return int'(`SLICE(6).u_queue_state.head[stream]);
-+      default: return int'(`SLICE(7).u_queue_state.head[stream]);
-+    endcase
++  function automatic int known_cell(int code, int unsigned seq);
++    for (int number = 0; number < CELLS; number++)
++      if (cell_code[slice_of(code)][number] == code && cell_seq[slice_of(code)][number] == seq)
++        return number;
++    return -1;
 +  endfunction
 +
-+  function automatic int free_cells(int slice);
-+    case (slice)
-+      0: return int'(`SLICE(0).free_count0) + int'(`SLICE(0).free_count1);
-+      1: return int'(`SLICE(1).free_count0) + int'(`SLICE(1).free_count1);
-+      2: return int'(`SLICE(2).free_count0) + int'(`SLICE(2).free_count1);
-+      3: return int'(`SLICE(3).free_count0) + int'(`SLICE(3).free_count1);
-+      4: return int'(`SLICE(4).free_count0) + int'(`SLICE(4).free_count1);
-+      5: return int'(`SLICE(5).free_count0) + int'(`SLICE(5).free_count1);
-+      6: return int'(`SLICE(6).free_count0) + int'(`SLICE(6).free_count1);
-+      default: return int'(`SLICE(7).free_count0) + int'(`SLICE(7).free_count1);
-+    endcase
++  function automatic int cell_of(int code, int unsigned seq);
++    if (known_cell(code, seq) >= 0)
++      return known_cell(code, seq);
++    error($sformatf("cell %0d of stream 0x%0h has no known cell number", seq, code));
++    return 0;
 +  endfunction
 +
-+  function automatic logic [15:0] entry_of(int slice, int number);
-+    logic [63:0] word;
-+    word = next_word(slice, number >> 2);
-+    return word[16 * (number & 3) +: 16];
++  // Sequence number of the cell at a position of a stream's queue, 0 being the oldest that has not
++  // left. For a stream that is not served this is its list.
++  function automatic int unsigned queued_seq(int code, int position);
++    int index;
++    index = 0;
++    foreach (board.queue[code][entry]) begin
++      if (board.queue[code][entry].flush != 0)
++        continue;
++      if (index == position)
++        return board.queue[code][entry].seq;
++      index++;
++    end
++    error($sformatf("stream 0x%0h has no cell at position %0d", code, position));
++    return 0;
 +  endfunction
 +
-+  task automatic entry_flip(int slice, int number, logic [15:0] bits);
-+    logic [63:0] word;
-+    word = next_word(slice, number >> 2);
-+    word[16 * (number & 3) +: 16] = word[16 * (number & 3) +: 16] ^ bits;
-+    next_word_write(slice, number >> 2, word);
-+  endtask
-+
-+  // Cell number of the cell at a position of a stream's list, 0 being the head
 +  function automatic int list_cell(int code, int position);
-+    int number;
-+    number = head_of(slice_of(code), local_of(code));
-+    repeat (position)
-+      number = int'(entry_of(slice_of(code), number) & 16'h01FF);
-+    return number;
++    return cell_of(code, queued_seq(code, position));
 +  endfunction
 +
-+  // Flip bits of the entry of the cell at a position of a stream's list. The cells behind it can
-+  // never leave.
++  // Clear, then flip, bits of the stored entry of a cell number. The model applies it at the next
++  // falling edge.
++  function automatic void entry_patch(int slice, int number, logic [15:0] clear, logic [15:0] flip);
++    next_patch_t request;
++    request.slice = slice;
++    request.word = number >> 2;
++    request.clear = 64'(clear) << (16 * (number & 3));
++    request.flip = 64'(flip) << (16 * (number & 3));
++    next_patches.push_back(request);
++  endfunction
++
++  // Flip bits of the entry of the cell at a position of a stream's queue. The entry must already
++  // link the next queued cell, and the cells behind it can never leave.
 +  task automatic corrupt_entry(int code, int position, logic [15:0] bits);
++    int unsigned seq;
 +    int number;
-+    number = list_cell(code, position);
-+    entry_flip(slice_of(code), number, bits);
-+    board.corrupt_after(code, cell_seq[slice_of(code)][number]);
++    seq = queued_seq(code, position);
++    number = cell_of(code, seq);
++    if (int'(cell_entry[slice_of(code)][number][8:0]) != list_cell(code, position + 1))
++      error($sformatf("entry of cell %0d of stream 0x%0h does not link the next queued cell", seq, code));
++    entry_patch(slice_of(code), number, 16'h0000, bits);
++    board.corrupt_after(code, seq);
 +    $display("parity: stream 0x%0h cell number %0d (sequence %0d) entry 0x%04h now 0x%04h",
-+             code, number, cell_seq[slice_of(code)][number], entry_of(slice_of(code), number) ^ bits, entry_of(slice_of(code), number));
++             code, number, seq, cell_entry[slice_of(code)][number], cell_entry[slice_of(code)][number] ^ bits);
++    step(2);
 +  endtask
 +
 +  // Point the entry at another cell. Bit 9 is flipped as well when the pointer bits alone take an
 +  // even number of flips, so that the parity fails.
 +  task automatic aim_entry(int code, int position, int target);
 +    logic [15:0] bits;
-+    bits = (entry_of(slice_of(code), list_cell(code, position)) ^ 16'(target)) & 16'h01FF;
++    bits = (cell_entry[slice_of(code)][list_cell(code, position)] ^ 16'(target)) & 16'h01FF;
 +    if (!(^bits))
 +      bits[9] = 1'b1;
 +    corrupt_entry(code, position, bits);
 +  endtask
 +
++  // Cell numbers of a stream's queued cells, kept out of every later write while set
++  function automatic void hold_cells(int code, bit held);
++    foreach (board.queue[code][entry])
++      if (board.queue[code][entry].flush == 0)
++        cell_held[slice_of(code)][cell_of(code, board.queue[code][entry].seq)] = held;
++  endfunction
++
 +  // Wait until the cells up to the corrupt entry have left or been dropped, then take the stream as
-+  // broken, with its status bit set
++  // broken, with its status bit set. The cells behind the entry keep their numbers until rst_n.
 +  task automatic wait_break(int code, int limit = 3000);
 +    int waited;
++    int unsigned behind[$];
++    int number;
 +    waited = 0;
 +    while (board.ahead(code) > 0 && waited < limit) begin
 +      step(8);
 +      waited += 8;
 +    end
 +    step(100);
++    foreach (board.queue[code][entry])
++      if (board.queue[code][entry].seq > board.corrupt_seq[code] && board.queue[code][entry].flush == 0)
++        behind.push_back(board.queue[code][entry].seq);
 +    board.break_seen(code);
++    foreach (behind[index]) begin
++      number = known_cell(code, behind[index]);
++      if (number >= 0)
++        cell_held[slice_of(code)][number] = 1;
++    end
 +    status_expect[slice_of(code)][PARITY_BIT] = 1'b1;
 +  endtask
 +
-+  // With nothing in flight, the free lists hold every cell that no list holds
-+  task automatic check_free_cells(int slice, string when);
-+    int used;
-+    step(40);
-+    used = 0;
++  // Cells of streams that are not faulted, which must be able to leave
++  function automatic int moving_total();
++    int total = 0;
++    for (int code = 0; code < CODES; code++)
++      if (!board.faulted[code])
++        total += board.outstanding[code];
++    return total;
++  endfunction
++
++  // Let every such cell leave and every lent credit go back
++  task automatic settle(int limit = 8000);
++    int waited;
++    int quiet;
++    sender.stop_all();
++    ready_mode = READY_HIGH;
++    waited = 0;
++    quiet = 0;
++    while (quiet < 64 && waited < limit) begin
++      step(8);
++      waited += 8;
++      if (moving_total() == 0 && sender.excess() == 0)
++        quiet += 8;
++      else
++        quiet = 0;
++    end
++    if (quiet < 64)
++      error($sformatf("traffic did not settle: %0d cells in flight, %0d credits above the reserves", moving_total(), sender.excess()));
++  endtask
++
++  // With the egress stopped and every stream of a slice backlogged, the slice takes cells until its
++  // credits run out. It then holds its 512 cells less the allocation of its broken streams, plus
++  // the cells that have left the queue and wait in the full egress buffer and output FIFO.
++  task automatic check_capacity(int slice, string when);
++    int held;
++    int last;
++    int steady;
++    int waited;
++    int expected;
 +    for (int stream = 0; stream < STREAMS; stream++)
-+      used += board.outstanding[code_of(slice, stream)] + board.written[code_of(slice, stream)];
-+    if (free_cells(slice) != CELLS - used)
-+      error($sformatf("slice %0d has %0d free cells %s, expected %0d", slice, free_cells(slice), when, CELLS - used));
++      if (!board.broken[code_of(slice, stream)])
++        sender.set_backlog(code_of(slice, stream), -1);
++    ready_mode = READY_LOW;
++    last = -1;
++    steady = 0;
++    waited = 0;
++    held = 0;
++    while (steady < 64 && waited < 4000) begin
++      step(8);
++      waited += 8;
++      held = 0;
++      for (int stream = 0; stream < STREAMS; stream++)
++        if (!board.broken[code_of(slice, stream)])
++          held += board.outstanding[code_of(slice, stream)];
++      steady = held == last ? steady + 8 : 0;
++      last = held;
++    end
++    expected = CELLS + EGRESS_BUFFER_DEPTH + OUTPUT_FIFO_DEPTH;
++    for (int stream = 0; stream < STREAMS; stream++)
++      if (board.broken[code_of(slice, stream)])
++        expected -= board.written[code_of(slice, stream)] + sender.credits[code_of(slice, stream)];
++    $display("parity: slice %0d holds %0d cells %s with the egress stopped", slice, held, when);
++    if (held != expected)
++      error($sformatf("slice %0d holds %0d cells %s with the egress stopped, expected %0d", slice, held, when, expected));
++    settle();
 +  endtask
 +
 +  // Events of a broken stream change nothing, and a cell that meets its RESUME is lent no credit
@@ -311,8 +508,15 @@
 +      error($sformatf("%0d cells left while only the broken stream 0x%0h had events", board.delivered_total - delivered, code));
 +  endtask
 +
-+  // ---------------------------------------------------------------- parity_traffic
-+  task automatic test_parity_traffic();
++  task automatic parity_reset();
++    assert_rst_n();
++    repeat (8) @(posedge clk);
++    release_rst_n();
++    wait_advertised(1);
++  endtask
++
++  // ---------------------------------------------------------------- parity: traffic
++  task automatic parity_traffic();
 +    int slice;
 +    int broken;
 +    int others[$];
@@ -320,11 +524,8 @@
 +    real gbps;
 +    real share;
 +    int total;
-+    watchdog_cycles = 20000;
 +    slice = 3;
 +    broken = code_of(slice, 1);
-+    power_on();
-+    wait_advertised(1);
 +
 +    // Four streams of every slice backlogged at line rate. The ingress carries no more than the
 +    // egress, so a stalled egress first builds the queues up.
@@ -341,7 +542,7 @@
 +    if (board.outstanding[broken] < 12)
 +      error($sformatf("stream 0x%0h has only %0d cells queued", broken, board.outstanding[broken]));
 +
-+    // A corrupt entry eight cells behind the head
++    // A corrupt entry eight cells behind the oldest cell that has not left
 +    corrupt_entry(broken, 8, 16'h0010);
 +    wait_break(broken);
 +    step(200);
@@ -380,13 +581,10 @@
 +    check_status_all();
 +
 +    drain_and_check();
-+    check_free_cells(slice, "after the drain");
++    check_capacity(slice, "after the drain");
 +
 +    // After rst_n the stream works again, alone at line rate
-+    assert_rst_n();
-+    repeat (8) @(posedge clk);
-+    release_rst_n();
-+    wait_advertised(1);
++    parity_reset();
 +    sender.set_backlog(broken, -1);
 +    step(700);
 +    measure(400, broken, gbps);
@@ -394,10 +592,10 @@
 +    if (gbps < 504.0)
 +      error($sformatf("stream 0x%0h runs at %.1f Gb/s after rst_n, below 504", broken, gbps));
 +    drain_and_check();
-+    check_free_cells(slice, "after rst_n");
++    check_capacity(slice, "after rst_n");
 +  endtask
 +
-+  // ---------------------------------------------------------------- parity_isolation
++  // ---------------------------------------------------------------- parity: isolation
 +  // Stream 5's list points into stream 9's cells. The corrupt word reaches the DRR lane going on
 +  // from it, the drop lane of a FLUSH, or the pick of a stream that alternates with another.
 +  localparam int WAY_TURN = 0;
@@ -423,6 +621,7 @@
 +    end
 +    wait_direct(200);
 +    step(40);
++    hold_cells(neighbour, 1);
 +    aim_entry(victim, 1, list_cell(neighbour, 1));
 +
 +    case (way)
@@ -437,48 +636,39 @@
 +    wait_break(victim);
 +    sender.set_backlog(partner, 0);
 +    wait_stream(partner, 400);
-+    check_free_cells(slice, "after the break");
 +    if (board.outstanding[neighbour] != RESERVE)
 +      error($sformatf("stream 0x%0h holds %0d of its %0d cells after the break of 0x%0h", neighbour, board.outstanding[neighbour], RESERVE, victim));
 +
 +    broken_events(victim);
-+    check_free_cells(slice, "after events of the broken stream");
 +
 +    // Enough traffic to reuse every free cell twice, then the neighbour's cells leave intact
 +    sender.set_backlog(filler, 2 * CELLS);
 +    while (sender.backlog[filler] != 0)
 +      step(50);
 +    wait_stream(filler, 400);
++    hold_cells(neighbour, 0);
 +    send_event(neighbour, RESUME);
 +    wait_stream(neighbour, 400);
 +    if (board.outstanding[neighbour] != 0)
 +      error($sformatf("stream 0x%0h still holds %0d cells after its RESUME", neighbour, board.outstanding[neighbour]));
-+    check_free_cells(slice, "after the neighbour drained");
++    check_capacity(slice, "after the neighbour drained");
 +  endtask
 +
-+  task automatic test_parity_isolation();
++  task automatic parity_isolation();
 +    int ways[3] = '{WAY_TURN, WAY_FLUSH, WAY_PICK};
-+    watchdog_cycles = 30000;
-+    power_on();
-+    wait_advertised(1);
 +    foreach (ways[index])
 +      isolation_case(5 + index, ways[index]);
 +    check_status_all();
 +
 +    // After rst_n each stream works again, events included
-+    assert_rst_n();
-+    repeat (8) @(posedge clk);
-+    release_rst_n();
-+    wait_advertised(1);
++    parity_reset();
 +    for (int slice = 5; slice < SLICES; slice++) begin
 +      sender.set_backlog(code_of(slice, 5), 60);
 +      sender.set_backlog(code_of(slice, 9), 60);
 +    end
 +    step(400);
-+    for (int slice = 5; slice < SLICES; slice++) begin
++    for (int slice = 5; slice < SLICES; slice++)
 +      events_one_cell_short(code_of(slice, 5));
-+      check_free_cells(slice, "after rst_n");
-+    end
 +    drain_and_check();
 +  endtask
 +
@@ -502,8 +692,8 @@
 +      error($sformatf("stream 0x%0h holds %0d cells after RESUME", code, board.outstanding[code]));
 +  endtask
 +
-+  // ---------------------------------------------------------------- parity_unused
-+  task automatic test_parity_unused();
++  // ---------------------------------------------------------------- parity: unused entries
++  task automatic parity_unused();
 +    int slice;
 +    int lone;
 +    int upper;
@@ -512,18 +702,16 @@
 +    int code;
 +    int choice;
 +    int unsigned first;
-+    watchdog_cycles = 20000;
 +    slice = 2;
 +    lone = code_of(slice, 9);
 +    upper = code_of(slice, 13);
 +    tail = code_of(slice, 14);
-+    power_on();
-+    wait_advertised(1);
 +    record_slice = slice;
 +
-+    // Every entry of the idle slice fails parity; a list overwrites each entry that it uses
++    // Every entry of the idle slice fails parity, and a list overwrites each entry that it uses
 +    for (int number = 0; number < CELLS; number++)
-+      entry_flip(slice, number, 16'h0200);
++      entry_patch(slice, number, 16'hFFFF, 16'h0200);
++    step(2);
 +
 +    // One-cell streams, and a cell that arrives as the last one is served
 +    record_on = 1;
@@ -547,7 +735,8 @@
 +    wait_direct(100);
 +    step(40);
 +    for (int position = 0; position < RESERVE - 1; position++)
-+      entry_flip(slice, list_cell(upper, position), 16'(1 << (10 + 2 * position)));
++      entry_patch(slice, list_cell(upper, position), 16'h0000, 16'(1 << (10 + 2 * position)));
++    step(2);
 +    send_event(upper, RESUME);
 +    wait_stream(upper);
 +
@@ -558,7 +747,8 @@
 +      repeat (2) sender.direct.push_back(tail);
 +      wait_direct(100);
 +      step(40);
-+      entry_flip(slice, list_cell(tail, 1), 16'(1 << bit_index));
++      entry_patch(slice, list_cell(tail, 1), 16'h0000, 16'(1 << bit_index));
++      step(2);
 +      send_event(tail, RESUME);
 +      wait_stream(tail);
 +    end
@@ -582,16 +772,13 @@
 +      step(25);
 +    end
 +    drain_and_check();
-+    check_free_cells(slice, "after the drain");
++    check_capacity(slice, "after the drain");
 +    ring_check(slice, STATUS_ADDRESS, 8'h00);
 +  endtask
 +
-+  // ---------------------------------------------------------------- parity_bits
-+  task automatic test_parity_bits();
++  // ---------------------------------------------------------------- parity: every bit
++  task automatic parity_bits();
 +    int codes[10];
-+    watchdog_cycles = 20000;
-+    power_on();
-+    wait_advertised(1);
 +
 +    // Stream 12 + b of slice b mod 8 gets bit b of its second or third entry flipped
 +    foreach (codes[bit_index]) begin
@@ -625,16 +812,13 @@
 +      send_event(codes[bit_index], RESUME);
 +    end
 +    step(100);
-+    for (int slice = 0; slice < SLICES; slice++)
-+      check_free_cells(slice, "with broken streams");
++    for (int slice = 0; slice < 2; slice++)
++      check_capacity(slice, "with two broken streams");
 +    clear_status_all();
 +    check_status_all();
 +
 +    // After rst_n every one of them works again
-+    assert_rst_n();
-+    repeat (8) @(posedge clk);
-+    release_rst_n();
-+    wait_advertised(1);
++    parity_reset();
 +    foreach (codes[bit_index])
 +      sender.set_backlog(codes[bit_index], 50);
 +    step(200);
@@ -645,17 +829,34 @@
 +    drain_and_check();
 +  endtask
 +
++  // ---------------------------------------------------------------- parity
++  task automatic test_parity();
++    watchdog_cycles = 200000;
++    power_on();
++    wait_advertised(1);
++    measure_link_delay();
++    parity_traffic();
++    parity_reset();
++    parity_isolation();
++    parity_reset();
++    parity_unused();
++    parity_reset();
++    parity_bits();
++  endtask
++
    // ---------------------------------------------------------------- main
    initial begin
      watchdog_cycles = 0;
-@@ -2027,6 +2533,10 @@
+@@ -2027,6 +2673,12 @@
        "resets": test_resets();
        "ring": test_ring();
        "random": test_random();
-+      "parity_traffic": test_parity_traffic();
-+      "parity_isolation": test_parity_isolation();
-+      "parity_unused": test_parity_unused();
-+      "parity_bits": test_parity_bits();
++      "late_sender_credit_return": begin
++        test_late_sender();
++        mirror_reset();
++        test_credit_return();
++      end
++      "parity": test_parity();
        default: error($sformatf("unknown test %s", test_name));
      endcase
      $display("test %s done in %0d cycles", test_name, cycle);
