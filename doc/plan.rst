@@ -1058,27 +1058,40 @@ Verification
 ------------
 
 The ECO's testbench runs use the frozen testbench with a reference model
-that knows about broken streams. The testbench corrupts an entry by
-flipping bits in the next-pointer macro's array and learns from the
-enqueue which cell number holds which cell, so that the scoreboard knows
-exactly which cells must leave and which are written off. With nothing in
-flight, the free lists must hold every cell that no list and no broken
-stream holds.
+that knows about broken streams, and they see the design only at its ports.
+The next-pointer macro's model logs every write (slice, word, mask and
+data) in the bench's package and applies the corruptions that the bench
+asks for there. Each write links a stream's tail to the cell that entered
+the ports a fixed number of cycles earlier (4, measured once and checked on
+every write), so the bench learns which cell number holds which cell, and
+the scoreboard knows exactly which cells must leave and which are written
+off. Every write must have even parity over bits 9:0 and zeros in bits
+15:10. A cell number that a broken stream still holds, or that the
+isolation run's neighbour stream holds, must never be handed out again.
+With the egress stopped and every stream of the slice backlogged, the
+sender's credits and cells must add up to the slice's 512 cells plus those
+waiting in the full egress buffer and output FIFO (529 in all, as in the
+``credit_return`` run), less the broken streams' cells and credits.
+
+The ECO's bench keeps to twelve runs: the four parity scenarios run one
+after the other in the run ``parity``, with ``rst_n`` between them, and the
+frozen runs ``late_sender`` and ``credit_return`` run together in
+``late_sender_credit_return``. The other ten frozen runs are unchanged.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - Run
+   * - Scenario of the run ``parity``
      - Checks
-   * - ``parity_traffic``
+   * - traffic
      - All eight slices backlogged at line rate, an entry eight cells
        behind the head of one stream corrupted: the egress stays at 512
        Gb/s, each slice keeps 1/8 and the stream's three neighbours 1/3 of
        their slice each, status bit 3 is set in that slice only, reads back
        until written 1, and after ``rst_n`` the stream alone reaches line
        rate
-   * - ``parity_isolation``
+   * - isolation
      - Stream 5's list pointed into stream 9's cells (design review R6),
        with the corrupt word met by the DRR lane going on, by the drop lane
        of a FLUSH and by the pick of a stream that alternates with another:
@@ -1086,12 +1099,12 @@ stream holds.
        the broken stream change nothing and lend nothing, twice the slice's
        cells pass through it afterwards, stream 9 then leaves intact, and
        after ``rst_n`` the streams and their events work again
-   * - ``parity_unused``
+   * - unused entries
      - Every entry of an idle slice set to fail parity, then one-cell
        streams, cells arriving as the last one is served, flips of bits
        15:10 in entries in use, a flip of each bit of a last cell's entry,
        and mixed traffic with FAULT, FLUSH and RESUME: no error is raised
-   * - ``parity_bits``
+   * - bits
      - A flip of each of bits 0 to 9 in ten streams across the slices:
        each stream breaks at its corrupt entry, the status bits are set
        and cleared, the other streams keep running, and every stream works

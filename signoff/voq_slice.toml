@@ -10,3 +10,8 @@ slice_build = "build/slice"
 synth = "$slice_build/synth/voq_slice.v"
 def = "$slice_build/final/voq_slice.def"
 gds = "$slice_build/final/voq_slice.gds"
+
+# The next-pointer macro's model, which the parity ECO's testbench patches
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]

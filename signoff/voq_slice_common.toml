@@ -52,10 +52,6 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
 [[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 

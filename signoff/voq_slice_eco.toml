@@ -27,3 +27,9 @@ reason = "the five frozen cells whose every load the netlist patch moved to a ne
 figure = "changed_instances"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 1296
+
+# The next-pointer macro's model as the ECO's testbench patch leaves it, with its write log and
+# the error injection through the bench's package
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["$eco/src/models/fakeregfile_128x64.v"]

@@ -22,3 +22,8 @@ lef = "$slice_views/voq_slice.lef"
 gds = "$slice_gds"
 report = "$slice_report"
 lib = { slow = "$slice_views/voq_slice_SS.lib", typical = "$slice_views/voq_slice_TT.lib", fast = "$slice_views/voq_slice_FF.lib" }
+
+# The next-pointer macro's model, which the parity ECO's testbench patches
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]

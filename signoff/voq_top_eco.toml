@@ -28,3 +28,9 @@ lef = "$eco/slice/views/voq_slice.lef"
 gds = "$eco/slice/final/voq_slice.gds"
 report = "$slice_report"
 lib = { slow = "$eco/slice/views/voq_slice_SS.lib", typical = "$eco/slice/views/voq_slice_TT.lib", fast = "$eco/slice/views/voq_slice_FF.lib" }
+
+# The next-pointer macro's model as the ECO's testbench patch leaves it, with its write log and
+# the error injection through the bench's package
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["$eco/src/models/fakeregfile_128x64.v"]
