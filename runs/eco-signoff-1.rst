@@ -84,3 +84,37 @@ the goals. design, gatesim, mutants, power and ir failed on the same bench as th
 is the legality check's internal error, whose pending row then covered only ``voq_top`` and now
 covers both top configurations. levels failed because no passing run of the ECO'd slice has judged
 its GDS yet.
+
+Bench rework
+------------
+
+The parity runs now see the design only at its ports. The next-pointer macro's model, patched by
+``eco/tb.patch``, learns its slice from its instance path, logs every write (slice, word, mask, data)
+in the bench's package and applies the corruptions that the bench queues there. Each write links a
+stream's tail to the cell that entered the ports four cycles earlier, which the bench measures once
+and checks on every write. The free-list count became a check on the slice's capacity and on
+cell numbers that a broken stream holds never being handed out again. The four parity scenarios run
+in one run (``parity``) and the frozen ``late_sender`` and ``credit_return`` in one, for twelve runs.
+The ECO configurations take the patched model, so the next-pointer macro's ``[[macro]]`` entry
+moved from the shared files into each configuration.
+
+``make eco-bench`` passes 12 of 12, and sign-off's checks on ``voq_slice_eco`` with the patched
+sources pass::
+
+  PASS  design       14 of 14 items passed
+  PASS  bench        16 of 16 items passed
+
+The frozen slice's design check still passes (14 of 14). Each reworked check was seen to fail on a
+mutated copy of the patched RTL (run with ``+test=parity``):
+
+* parity check disabled: ``stream 0xc1 cell 23 left although it sits behind the corrupt entry of
+  cell 18``, and a reuse of a held cell number;
+* FLUSH not ignored on a broken stream: ``slice 5 took cell number 258 for stream 0x154, but it
+  still holds cell 3 of stream 0x149``, and with assertions off also the capacity check;
+* write parity stuck at 0: ``slice 0 wrote next-pointer entry 0x0100 for cell number 0, parity or
+  spare bits wrong``.
+
+Not run with the reworked bench: gate-level simulation, mutants, power and IR, which need the ECO'd
+layouts and come with the next whole runs. The traffic scenario now corrupts an entry six to eight
+cells behind the stream's head rather than exactly eight, because the bench can no longer read the
+head flop.

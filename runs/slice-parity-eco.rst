@@ -52,7 +52,7 @@ order, inserted where it adds the least wire. The routed repair aims 30 ps above
 timer in ``eco.tcl`` keeps the placement estimate after the extraction (its "routed" summary equals
 the one before routing to the picosecond), and that estimate read the worst path 15 to 75 ps better
 than ``route_eco.tcl``'s extraction of the same database in the builds of this pass. The RTL patch
-follows these forms (the fault flag, the drop lane's exit and the hold), and all 16 runs of
+follows these forms (the fault flag, the drop lane's exit and the hold), and all 16 runs of the bench of that time in
 ``make eco-bench`` pass on it.
 
 The RTL patch now also names the fault state of a cell of an unknown stream (48 to 63): the broken

@@ -51,7 +51,11 @@ A first whole sign-off run of `voq_slice_eco` on that build
 ([runs/eco-signoff-1.rst](runs/eco-signoff-1.rst)) passed 23 checks, among them equiv, rtl, slack
 (setup +25.8 ps at SS, hold +10.1 ps at FF), LVS, DRC and the changed-instance goal, but failed the bench rules: the parity runs reach inside
 the design and the bench has 16 runs against at most 12, so gate-level simulation, mutants and
-power could not build. The top takes the ECO'd slice's views through its own timing ECO stage,
+power could not build. The bench is now reworked: the next-pointer macro's model logs writes and
+injects errors through the bench's package, and the parity scenarios share one run, so the bench
+has twelve runs, none reaching inside the design, and sign-off's design and bench checks on
+`voq_slice_eco` pass. The ECO's gate-level, mutant and power runs have not been made with it. The
+top takes the ECO'd slice's views through its own timing ECO stage,
 which changed no net in a trial. A run of `voq_top_eco` on it without DRC passed 22 checks, the
 frozen check among them (0 cells changed), and failed on the same bench. No whole run of
 `voq_top_eco` has been made, and no `signoff run --release`.
@@ -95,8 +99,7 @@ instances); `make signoff` over all four configurations with our checks on both 
 gathering the ECO'd hand-off views; the integration notes.
 
 Open, each in [signoff/pending](signoff/pending): the two 'tool:' rows of the top, and the parity
-ECO, whose bench must be reworked to stay outside the design and within 12 runs, and whose two
-configurations then need a whole run, the ECO's before-and-after record at both levels, and
+ECO, whose two configurations need a whole run with the reworked bench from one `make signoff`, the ECO's before-and-after record at both levels, and
 `signoff run --release`. The top's mutant run keeps three survivors that need better tests (a stuck
 write-mask bit of a free-list regfile, an inverted read-data hold term and a stuck sample in the
 ring node), and two hand-made mutants of the ECO survive (one equivalent, one a one-cycle pick block
@@ -113,7 +116,7 @@ that no run observes). CI (`.ci/run` with an empty HOME) took 15.5 minutes in a 
 | `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
 | `make slice` | slice synthesis, floorplan, placement with scan, views, equivalence, floorplan check |
 | `make top-place top-check` | top synthesis with the slice views, floorplan, placement, checks |
-| `make eco-bench` | the parity ECO's patches applied to a copy of the sources under `build/eco/src`, and every testbench run with the four parity runs on it |
+| `make eco-bench` | the parity ECO's patches applied to a copy of the sources under `build/eco/src`, and the ECO's twelve testbench runs on it (ten frozen runs, two frozen runs merged into one, and the parity run) |
 | `make eco-slice` | the parity ECO on the frozen routed slice: patched synthesis, netlist patch, repair, reroute, views, the changed-instance count and equivalence (not closed, see Status) |
 | `make eco-top` | the frozen routed top with the ECO'd slice's views through its own timing ECO stage, fill and GDS with the ECO'd slice |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
