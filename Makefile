@@ -37,9 +37,12 @@ SIGNOFF_FLAGS ?=
 # is built by a make call of its own first. This make exported the abstract's paths when it read
 # top.mk before the views existed, so the later calls start without them.
 NEXT_MAKE := env -u SLICE_LEF -u SLICE_LIB_SS -u SLICE_LIB_FF $(MAKE) --no-print-directory
+# The frozen top and the ECO'd slice both start from the routed slice and share no file, so they are
+# built side by side (four threads each).
 layouts:
 	$(MAKE) --no-print-directory slice-backend
-	$(NEXT_MAKE) top-final top-gds
+	@$(NEXT_MAKE) top-final top-gds & top=$$!; $(NEXT_MAKE) eco-slice; eco=$$?; wait $$top; top=$$?; \
+	  [ $$top -eq 0 ] && [ $$eco -eq 0 ]
 	$(NEXT_MAKE) eco-layouts
 
 # Our own checks on the ECO'd layouts
