@@ -428,7 +428,10 @@ Free lists and next pointers
 ----------------------------
 
 Each bank has a free list in one ``fakeregfile_64x64`` (a circular list of
-256 cell numbers, four 16-bit entries to a word). After reset a counter
+256 cell numbers, four 16-bit entries to a word). A push writes one whole
+entry through the bit mask, with the cell number in bits 7:0 and bits 15:8
+at 0, and the testbench's model of the macro stops the run on a write that
+masks only part of an entry. After reset a counter
 hands out fresh numbers 0 to 255, so reset does not have to fill the list.
 A freed number is appended at the list's tail. The freed cell's credit must
 cross the credit merge, the sender and the ingress pipeline before it can

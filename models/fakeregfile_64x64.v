@@ -36,4 +36,16 @@ module fakeregfile_64x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // The free lists write whole 16-bit entries. A partial entry mask leaves stale bits that the
+  // design never reads back, so only this check can see it.
+  integer entry;
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      for (entry = 0; entry < 4; entry = entry + 1) begin
+        if (wmask_in[16 * entry +: 16] !== 16'h0000 && wmask_in[16 * entry +: 16] !== 16'hFFFF)
+          $fatal(1, "write to word %0d masks part of entry %0d (%h)", waddr_in, entry, wmask_in);
+      end
+    end
+  end
+
 endmodule
