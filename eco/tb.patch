@@ -196,7 +196,7 @@
    endtask
  
    // Ring accesses
-@@ -2006,6 +2008,650 @@
+@@ -2006,6 +2008,655 @@
      drain_and_check();
    endtask
  
@@ -247,9 +247,14 @@
 +      arrivals.delete(cycle - 64);
 +  end
 +
++  // A netlist starts from a random state, so it can write the macro in the first edges of rst_n,
++  // before the reset takes hold. Writes while rst_n is low are dropped.
 +  always @(negedge clk)
-+    while (next_writes.size() > 0)
-+      link_seen(next_writes.pop_front());
++    if (rst_n !== 1'b1)
++      next_writes.delete();
++    else
++      while (next_writes.size() > 0)
++        link_seen(next_writes.pop_front());
 +
 +  function automatic void link_seen(next_write_t write);
 +    int lane;
@@ -847,7 +852,7 @@
    // ---------------------------------------------------------------- main
    initial begin
      watchdog_cycles = 0;
-@@ -2027,6 +2673,12 @@
+@@ -2027,6 +2678,12 @@
        "resets": test_resets();
        "ring": test_ring();
        "random": test_random();
