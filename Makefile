@@ -32,7 +32,7 @@ SIGNOFF_CORES := 7
 # --record after a change that moves the figures, so that runs/signoff.csv takes them
 SIGNOFF_FLAGS ?=
 
-.PHONY: layouts signoff views handoff pictures
+.PHONY: layouts signoff eco-compare views handoff pictures
 # The top takes the slice's routed views only if they exist when make reads top.mk, so the slice
 # is built by a make call of its own first. This make exported the abstract's paths when it read
 # top.mk before the views existed, so the later calls start without them.
@@ -65,6 +65,13 @@ signoff: layouts
 	$(NEXT_MAKE) -k own-checks check-drc-macro-pins || status=1; \
 	$(NEXT_MAKE) -k own-checks check-drc-macro-pins $(ECO_CHECKS) || status=1; \
 	exit $$status
+
+# Before-and-after table of the parity ECO from the last make signoff, for runs/ (RUN names the run)
+RUN ?= make-signoff
+eco-compare:
+	scripts/eco_compare.py --run $(RUN) --out runs/parity-eco-compare.rst \
+	  --slice $(SIGNOFF_OUT)/voq_slice $(SIGNOFF_OUT)/voq_slice_eco --top $(SIGNOFF_OUT)/voq_top $(SIGNOFF_OUT)/voq_top_eco \
+	  --flat $(BUILD)/own_checks/flat_timing $(BUILD)/own_checks_eco/flat_timing --count $(BUILD)/eco/slice/reports/count.txt
 
 # Hand-off views of both levels of the ECO'd design: GDS, LEF, Liberty for SS, TT and FF, netlist,
 # SPEF and SDC, gathered under $(BUILD)/handoff; the frozen top's views stay in its build folder
