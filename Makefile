@@ -13,6 +13,7 @@ BUILD := build
 -include eco/eco.mk
 -include eco/layout.mk
 -include eco/top.mk
+-include formal/formal.mk
 
 .PHONY: help
 help:
@@ -62,7 +63,7 @@ signoff: layouts
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(SIGNOFF_OUT)/$$level.txt; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(NEXT_MAKE) -k own-checks check-drc-macro-pins || status=1; \
+	$(NEXT_MAKE) -k own-checks check-drc-macro-pins formal formal-mutants || status=1; \
 	$(NEXT_MAKE) -k own-checks check-drc-macro-pins $(ECO_CHECKS) || status=1; \
 	exit $$status
 

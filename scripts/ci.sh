@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: function on both levels with coverage and mutants at the top, the slice flow
-# through global placement with its checks, equivalence, the early constraint checks of both levels
-# and the floorplan targets.
+# through global placement with its checks, equivalence, the early constraint checks of both levels,
+# the floorplan targets and the ring node's handshake proofs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,7 +9,7 @@ out=build/ci
 mkdir -p "$out"
 rm -f "$out"/*.status
 
-steps="top_function slice_function slice_flow slice_equivalence slice_floorplan slice_early top_placement top_early"
+steps="top_function slice_function slice_flow slice_equivalence slice_floorplan slice_early ring_formal top_placement top_early"
 
 # Cores
 # Three lanes run side by side and their thread counts add up to 15 cores. The top's mutants set
@@ -74,6 +74,9 @@ layout=$!
 wait $slice_function
 step slice_early signoff_step slice_early signoff/voq_slice.toml -j $slice_cores \
   --early build/slice/6_scan_stitch.def --out "$out/slice_early"
+
+# Ring node handshake proofs and their mutants, on the same two cores
+step ring_formal make formal formal-mutants
 
 wait $layout $top_function
 
