@@ -585,9 +585,14 @@ The addressed node accepts a write or read only if its handshake is idle
 and its ``clk`` domain is out of reset. It carries the access to ``clk``
 with a four-phase request and acknowledge handshake through two-flop
 synchronizers, holding address, data and command stable in ``ring_clk``
-flops while the request is high. A read's data is captured in the ring
-domain when the handshake completes and is returned by the next frame that
-addresses the slice. The frame format, the register map and the rules for
+flops while the request is high. On the ``clk`` side the read data is loaded
+into a holding register at the same edge at which the acknowledge rises,
+and it stays there while the acknowledge is high. A read's data is captured
+in the ring domain when the handshake completes and is returned by the next
+frame that addresses the slice. At the 5:1 clock ratio the synchronizer
+hides a slip of one or two ``clk`` cycles in that order from the ports, so
+``make formal`` proves the order on the node itself, at 5:1 and with the
+ring clock drifting between 4:1 and 6:1. The frame format, the register map and the rules for
 software are in the Laxfield-VOQ interface, sections Control ring and
 Registers.
 
