@@ -79,7 +79,7 @@ eco-compare:
 views: layouts
 	$(NEXT_MAKE) top-views eco-views eco-top-views handoff
 
-# Small layout pictures for the documents (generated from the GDS)
+# Small layout pictures of the ECO'd design for the documents (generated from the GDS)
 pictures: layouts
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/slice/final/voq_slice.gds -rd png=doc/figures/voq_slice.png -rd width=600
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/top/final/voq_top.gds -rd png=doc/figures/voq_top.png -rd width=800
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/eco/slice/final/voq_slice.gds -rd png=doc/figures/voq_slice.png -rd width=600
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/eco/top/final/voq_top.gds -rd png=doc/figures/voq_top.png -rd width=800
