@@ -169,6 +169,13 @@ package voq_ref_pkg;
     int error_limit = 20;
     string name = "board";
 
+    // Outcome of the latest FLUSH of each stream: the cells it found in the block, those of them
+    // that still left, and the cells sent from its cycle on that left
+    longint tally_flush[CODES];
+    int tally_found[CODES];
+    int tally_kept[CODES];
+    int tally_later[CODES];
+
     function new();
       clear();
     endfunction
@@ -184,6 +191,10 @@ package voq_ref_pkg;
         queue[code].delete();
         flushes[code].delete();
         watches[code].delete();
+        tally_flush[code] = 0;
+        tally_found[code] = 0;
+        tally_kept[code] = 0;
+        tally_later[code] = 0;
         outstanding[code] = 0;
         faulted[code] = 0;
         fault_cycle[code] = 0;
@@ -238,8 +249,13 @@ package voq_ref_pkg;
         end
         FLUSH: begin
           flushes[code].push_back(cycle);
+          tally_flush[code] = cycle;
+          tally_found[code] = 0;
+          tally_kept[code] = 0;
+          tally_later[code] = 0;
           for (int index = 0; index < queue[code].size(); index++) begin
             if (queue[code][index].sent < cycle && queue[code][index].flush == 0) begin
+              tally_found[code]++;
               queue[code][index].flush = cycle;
               queue[code][index].must_drop = faulted[code] && queue[code][index].sent >= fault_cycle[code];
               outstanding[code]--;
@@ -296,6 +312,10 @@ package voq_ref_pkg;
       delivered[code]++;
       delivered_total++;
       latency = cycle - entry.sent;
+      if (tally_flush[code] != 0 && entry.flush == tally_flush[code])
+        tally_kept[code]++;
+      else if (tally_flush[code] != 0 && entry.sent >= tally_flush[code])
+        tally_later[code]++;
 
       if (entry.must_drop)
         error($sformatf("cycle %0d: stream 0x%0h cell %0d left although it sat in a faulted stream at FLUSH (cycle %0d)", cycle, code, seq, entry.flush));

@@ -226,6 +226,11 @@ module voq_tb;
   longint gap_worst;
   longint gap_cells;
 
+  // Start at egress of each turn of one stream
+  int turn_code;
+  int egress_code;
+  longint turn_start;
+
   initial begin
     reset_edges = 0;
     release_cycle = 0;
@@ -246,6 +251,9 @@ module voq_tb;
     gap_last = -1;
     gap_worst = 0;
     gap_cells = 0;
+    turn_code = -1;
+    egress_code = -1;
+    turn_start = -1;
   end
 
   always @(posedge clk) begin
@@ -315,6 +323,9 @@ module voq_tb;
         gap_last = now;
         gap_cells++;
       end
+      if (code == turn_code && code != egress_code)
+        turn_start = now;
+      egress_code = code;
     end else if (out_valid === 1'b1 && out_ready === 1'b1 && reset_edges > 1) begin
       error("a cell was taken in reset");
     end
@@ -1106,6 +1117,107 @@ module voq_tb;
     wait_stream(other, 400);
   endtask
 
+  // FLUSH of a backlogged stream in every cycle of its DRR round. Egress at half rate keeps the
+  // slice backlogged, and the two streams after the flushed one have longer turns, so its next cell
+  // waits in the pick register through most of the turn before its own. The sweep then meets the
+  // FLUSH with the stream served, picked and not yet picked. Each offset counts from the first cell
+  // of a turn at egress, so it keeps its place in the round.
+  task automatic events_flush_pick(int slice);
+    int flushed;
+    int others[2];
+    int codes[$];
+    int quanta[3] = '{1, 2, 3};
+    longint start;
+    int waited;
+    int found;
+    int kept;
+    int later;
+    int total_found;
+    int total_dropped;
+    int worst_kept;
+    flushed = code_of(slice, 40);
+    others[0] = code_of(slice, 41);
+    others[1] = code_of(slice, 42);
+    codes.push_back(flushed);
+    foreach (quanta[index])
+      ring_write(slice, 8'(40 + index), 8'(quanta[index]));
+    foreach (others[index])
+      sender.set_backlog(others[index], -1);
+    turn_code = flushed;
+    ready_mode = READY_HALF;
+    total_found = 0;
+    total_dropped = 0;
+    worst_kept = 0;
+
+    for (int offset = 0; offset < 24; offset++) begin
+      // fill and let the stream be served
+      sender.set_backlog(flushed, -1);
+      step(200);
+      start = turn_start;
+      waited = 0;
+      while (turn_start == start && waited < 100) begin
+        step(1);
+        waited++;
+      end
+      if (turn_start == start)
+        error($sformatf("stream 0x%0h got no turn in 100 cycles", flushed));
+
+      // FLUSH with cells still arriving, then drain the stream alone
+      step(offset);
+      send_event(flushed, FLUSH);
+      step(40);
+      sender.set_backlog(flushed, 0);
+      wait_stream(flushed, 600);
+
+      // Of the cells the FLUSH found, only those already past the dequeue, the one served and the
+      // one in the pick register leave, oldest first. Every cell sent from the FLUSH cycle on leaves
+      // behind them, so once the stream is empty the tally is complete.
+      found = board.tally_found[flushed];
+      kept = board.tally_kept[flushed];
+      later = board.tally_later[flushed];
+      if (board.outstanding[flushed] != 0)
+        error($sformatf("FLUSH of stream 0x%0h at offset %0d: %0d cells sent after it never left", flushed, offset, board.outstanding[flushed]));
+      if (kept > LEAVE_AFTER_EVENT_MAX)
+        error($sformatf("FLUSH of stream 0x%0h at offset %0d: %0d of the %0d cells it found still left", flushed, offset, kept, found));
+      if (found - kept < 1)
+        error($sformatf("FLUSH of stream 0x%0h at offset %0d dropped none of the %0d cells it found", flushed, offset, found));
+      if (later < 1)
+        error($sformatf("FLUSH of stream 0x%0h at offset %0d: no cell sent during the flush left", flushed, offset));
+      total_found += found;
+      total_dropped += found - kept;
+      if (kept > worst_kept)
+        worst_kept = kept;
+
+      // one credit back for each cell, whether it left or was dropped
+      wait_credits(codes, RESERVE, $sformatf("after the FLUSH at offset %0d", offset));
+    end
+    $display("RESULT flush_pick: stream 0x%0h, 24 offsets, %0d cells found, %0d dropped, at most %0d left after a FLUSH",
+             flushed, total_found, total_dropped, worst_kept);
+
+    foreach (others[index])
+      sender.set_backlog(others[index], 0);
+    foreach (others[index])
+      wait_stream(others[index], 400);
+    turn_code = -1;
+    ready_mode = READY_HIGH;
+    foreach (quanta[index])
+      ring_write(slice, 8'(40 + index), 8'h01);
+
+    // A cell number freed twice would be handed out twice once the free lists come round, so twice
+    // the slice's cells pass through it and the scoreboard checks every one of them
+    for (int stream = 40; stream < 44; stream++)
+      sender.set_backlog(code_of(slice, stream), CELLS / 2);
+    for (int stream = 40; stream < 44; stream++)
+      wait_stream(code_of(slice, stream), 2 * CELLS + 400);
+    for (int stream = 40; stream < 44; stream++)
+      if (board.outstanding[code_of(slice, stream)] != 0)
+        error($sformatf("stream 0x%0h: %0d cells still queued after the pass behind the FLUSH sweep",
+                        code_of(slice, stream), board.outstanding[code_of(slice, stream)]));
+
+    // A credit given twice would come back from the idle sender and be refused (status bit 4)
+    ring_check(slice, STATUS_ADDRESS, status_expect[slice]);
+  endtask
+
   // Most cells left behind a FAULT, with the egress stalled and one stream backed up
   task automatic events_worst_after_fault(int code);
     ready_mode = READY_LOW;
@@ -1300,7 +1412,7 @@ module voq_tb;
 
   task automatic test_events();
     int slice;
-    watchdog_cycles = 36000;
+    watchdog_cycles = 52000;
     slice = 1;
     power_on();
     wait_advertised(1);
@@ -1321,6 +1433,7 @@ module voq_tb;
     events_flushing(code_of(slice, 4));
     events_worst_after_fault(code_of(slice, 6));
     events_tenant_flush(slice);
+    events_flush_pick(slice);
     events_cell_and_return(code_of(slice, 7));
     send_event(code_of(slice, 0), RESERVED_EVENT);
     step(10);
