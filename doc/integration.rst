@@ -299,11 +299,11 @@ grid of the 3% limit.
    * - static IR drop, workload, worst rail
      - 0.41%
      - 1.35% (the slices drawn as their own current)
-     - make-signoff-2, sign-off ir
+     - make-signoff-3, sign-off ir of the ECO'd design
    * - power, workload at TT
-     - 65.5 mW
-     - 544.3 mW, the eight slices included
-     - make-signoff-2, sign-off power
+     - 65.6 mW
+     - 545.4 mW, the eight slices included
+     - make-signoff-3, sign-off power of the ECO'd design
 
 Power and drop are estimates, because the kit's macro views are typical only
 and their power is only what Liberty states.
@@ -353,6 +353,9 @@ functional mode, reported by ``make flat-timing``.
      - 514.8
      - 308.4
      - 416.5
+
+The ECO'd layouts of run make-signoff-3 give the same SS and FF figures within
+0.1 ps. Their TT figures were not measured.
 
 The earliest ``clk`` pin is a payload macro's clock pin inside a slice and the
 latest an output FIFO register at the east edge. For ``ring_clk`` the earliest
@@ -451,7 +454,7 @@ signoff/pending, and the README says what is open):
   the top's ring outputs and were not kept.
 * Sign-off's DRC of the top draws no pins for the kit's macros inside the
   slices, so each via landing on their M4 supply pins breaks M4.W.3 there
-  (24,854 markers in run make-signoff-2). The slice's own run, with the pins
+  (24,854 markers in runs make-signoff-2 and make-signoff-3). The slice's own run, with the pins
   drawn, is clean. Every marker lies on such a pin
   (``make check-drc-macro-pins``). The chip's merge, with the memories' real
   layouts, must check these landings again.

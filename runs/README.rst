@@ -382,3 +382,23 @@ standard-cell area without macros and taps.
      - 0 beyond stock
      - 
      - eco-signoff-1.rst (23 pass; the bench reaches inside the design)
+   * - G1, ECO testbench on the E2 netlists (gatesim, mutants, power)
+     - slice (ECO)
+     - sign-off gatesim, mutants, power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco-gatesim.rst (parity run failed on random-state netlists; writes in reset now dropped; 24 of 24)
+   * - W6, make-signoff-3 (clean clone of 6af0904), frozen design and parity ECO
+     - both
+     - GDS, whole sign-off of four configurations
+     - +25.8 ECO'd slice, +69.4 slice; +40.5 ECO'd top (sign-off)
+     - 0
+     - +10.1 both slices, +10.2 ECO'd top (FF, sign-off)
+     - 
+     - slices 0 beyond stock; ECO'd top M4.W.3 only (tool), 24,854
+     - 
+     - make-signoff-3.rst, parity-eco-compare.rst (both slices SIGNOFF PASS; ECO'd top OPEN, 28 pass, 2 open on 'tool:' rows; frozen top stopped in DRC, same layout as W5)

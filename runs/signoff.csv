@@ -14,6 +14,23 @@ voq_slice,setup_slack_ns,0.069391
 voq_slice,synth_cells,30035
 voq_slice,timed_endpoints,40596
 voq_slice,wire_length_um,389249
+voq_slice_eco,bench_egress_gbps,512
+voq_slice_eco,bench_idle_latency_cycles,13
+voq_slice_eco,bench_parity_egress_gbps,512
+voq_slice_eco,cell_area_um2,6396.03
+voq_slice_eco,changed_instances,550
+voq_slice_eco,core_area_um2,23090.2
+voq_slice_eco,die_area_um2,32560
+voq_slice_eco,excepted_endpoints,62
+voq_slice_eco,exceptions,8
+voq_slice_eco,hold_slack_ns,0.010114
+voq_slice_eco,max_delays_ns,1
+voq_slice_eco,period_ns,1
+voq_slice_eco,power_mw,65.5985
+voq_slice_eco,setup_slack_ns,0.025761
+voq_slice_eco,synth_cells,30758
+voq_slice_eco,timed_endpoints,40796
+voq_slice_eco,wire_length_um,397715
 voq_top,bench_egress_gbps,512
 voq_top,bench_idle_latency_cycles,13
 voq_top,cell_area_um2,6464.8
@@ -29,3 +46,19 @@ voq_top,setup_slack_ns,0.040537
 voq_top,synth_cells,22428
 voq_top,timed_endpoints,51534
 voq_top,wire_length_um,1.37231e+06
+voq_top_eco,bench_egress_gbps,512
+voq_top_eco,bench_idle_latency_cycles,13
+voq_top_eco,bench_parity_egress_gbps,512
+voq_top_eco,cell_area_um2,6464.8
+voq_top_eco,core_area_um2,181660
+voq_top_eco,die_area_um2,323904
+voq_top_eco,excepted_endpoints,564
+voq_top_eco,exceptions,16
+voq_top_eco,hold_slack_ns,0.010215
+voq_top_eco,max_delays_ns,16
+voq_top_eco,period_ns,1
+voq_top_eco,power_mw,545.421
+voq_top_eco,setup_slack_ns,0.040537
+voq_top_eco,synth_cells,22428
+voq_top_eco,timed_endpoints,51534
+voq_top_eco,wire_length_um,1.37231e+06

@@ -6,13 +6,14 @@ queue of 64-byte cells per stream, so a translation fault on one tenant stalls o
 writes. The block is eight hardened queue slices (`voq_slice`, 48 streams and 512 cells each, 13
 SRAM macros each) around a spine (`voq_top`) that steers cells to their slice, returns credits,
 decodes fault events and merges the slices' output round-robin into one egress port. One cell
-enters and one leaves per cycle at 1.0 GHz on ASAP7.
+enters and one leaves per cycle at 1.0 GHz on ASAP7. The slice carries the late parity ECO of the
+specification's Parity ECO section.
 
-![routed top: eight slices around the spine](doc/figures/voq_top.png)
+![routed top with the parity ECO: eight slices around the spine](doc/figures/voq_top.png)
 
-The routed top (840 x 385.6 um) of commit `ab09171` (run make-signoff-2) with its eight slices
-outlined and named, drawn from its GDS by `make pictures` (metal layers dimmed; the SRAM macros have
-no layout in the kit). The slice picture,
+The routed top with the ECO'd slices (840 x 385.6 um) of commit `6af0904` (run make-signoff-3),
+with its eight slices outlined and named, drawn from its GDS by `make pictures` (metal layers
+dimmed; the SRAM macros have no layout in the kit). The slice picture,
 [doc/figures/voq_slice.png](doc/figures/voq_slice.png), outlines and names its 13 macros.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -22,103 +23,119 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The figures below come from one
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `ab09171` with an empty build
-folder ([runs/make-signoff-2.rst](runs/make-signoff-2.rst)), which took 2 h 54 min. At that commit
-the command covered the frozen design only.
+The design is not signed off, and release 1.0 is not declared. Both slices, the frozen one and the
+ECO'd one, give SIGNOFF PASS, and every own check passes on both designs. The top cannot give
+SIGNOFF PASS, frozen or ECO'd, while two checks stay open on rows with a 'tool:' reason (below), and
+`signoff run --release`, at which nothing may be open, cannot pass either.
 
-- The slice gives **SIGNOFF PASS** (28 checks).
-- The top passes 27 checks. Its record check failed only on a pending row that this run made stale
-  (now removed, and runs/signoff.csv is this run's). Two checks are open on rows with a 'tool:'
-  reason, so the top cannot give SIGNOFF PASS while they stand:
-  - placement: sign-off's legality check stops with an internal error, because the top's rows leave
-    a gap between the ring clock pocket and the spine. The flow's own check_placement passes. Two
-    trials with rows up the middle channel passed the check but broke flat hold on the top's ring
-    outputs ([runs/top-channel-rows.rst](runs/top-channel-rows.rst)).
-  - DRC: 24,854 markers of M4.W.3, all on the M4 supply pins of the kit's macros inside the slices,
-    which the top's run does not draw (the slice's run draws them and is clean). Our own
-    `make check-drc-macro-pins` places every marker on such a pin
-    ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
-- Every own check passes on both levels: targets, clock-tree slew at SS, TT and FF, scan shift
-  through all 4 slice and 8 top chains, the four-state reset run, flat timing and the M4.W.3
-  placement.
+The figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+`6af0904` with an empty build folder ([runs/make-signoff-3.rst](runs/make-signoff-3.rst)), the first
+such run that builds the frozen design and the parity ECO and runs all four configurations:
 
-The parity ECO (the specification's Parity ECO section, patches in `eco/`) is open. On the slice
-it meets its flow targets in run E2 ([runs/slice-parity-eco.rst](runs/slice-parity-eco.rst)):
-setup +10.4 ps at SS, hold +12.1 ps at FF, dequeue loop 360.8 ps, 0 router markers, 545 instances
-added and 5 removed (1.27% of 43,226), and equivalence with the patched RTL proved in two steps.
-A first whole sign-off run of `voq_slice_eco` on that build
-([runs/eco-signoff-1.rst](runs/eco-signoff-1.rst)) passed 23 checks, among them equiv, rtl, slack
-(setup +25.8 ps at SS, hold +10.1 ps at FF), LVS, DRC and the changed-instance goal, but failed the bench rules: the parity runs reach inside
-the design and the bench has 16 runs against at most 12, so gate-level simulation, mutants and
-power could not build. The bench is now reworked: the next-pointer macro's model logs writes and
-injects errors through the bench's package, and the parity scenarios share one run, so the bench
-has twelve runs, none reaching inside the design, and sign-off's design and bench checks on
-`voq_slice_eco` pass. The ECO's gate-level, mutant and power runs have not been made with it. The
-top takes the ECO'd slice's views through its own timing ECO stage,
-which changed no net in a trial. A run of `voq_top_eco` on it without DRC passed 22 checks, the
-frozen check among them (0 cells changed), and failed on the same bench. No whole run of
-`voq_top_eco` has been made, and no `signoff run --release`.
+- `voq_slice`: **SIGNOFF PASS** (28 checks).
+- `voq_slice_eco`: **SIGNOFF PASS** (29 checks), among them the frozen check (outline, ports, pins,
+  pin order and placement kept, 6 of 6) and the goal of fewer than 3% of instances changed (550 of
+  43,226, 1.27%).
+- `voq_top_eco`: SIGNOFF OPEN, 28 checks passed, among them the frozen check (6 of 6, 0 cells
+  changed), levels (the ECO'd slice's PASS on the same GDS), gatesim, LVS and slack. Placement and
+  DRC are open on the two 'tool:' rows below. This configuration ran again alone on the same build,
+  with make's own command, after its first run had been ended by the out-of-memory killer.
+- `voq_top`: 26 checks passed and placement was open when the run was stopped in its DRC, to give
+  the cores to `voq_top_eco`, whose first run the out-of-memory killer had ended (two release runs
+  had been started beside make). Its layout is the same as in run make-signoff-2 (equal DEF), whose
+  whole run passed 27 checks with placement and DRC open on the same 'tool:' rows
+  ([runs/make-signoff-2.rst](runs/make-signoff-2.rst)).
+- Own checks, on the frozen and on the ECO'd layouts: targets, clock-tree slew at SS, TT and FF,
+  scan shift through all 4 slice and 8 top chains, the four-state reset run and flat timing across
+  both levels all pass. `make check-drc-macro-pins` places all 24,854 M4.W.3 markers of the ECO'd top on M4 pins of 81
+  kit macros inside the slices (run after the rerun, since make had found no DRC report).
+
+The two 'tool:' rows of the top, in [signoff/pending](signoff/pending):
+
+- placement: sign-off's legality check stops with an internal error, because the top's rows leave
+  a gap between the ring clock pocket and the spine. The flow's own check_placement passes. Two
+  trials with rows up the middle channel passed the check but broke flat hold on the top's ring
+  outputs ([runs/top-channel-rows.rst](runs/top-channel-rows.rst)).
+- DRC: M4.W.3 markers (24,854 in make-signoff-2), all on the M4 supply pins of the kit's macros
+  inside the slices, which the top's run does not draw (the slice's own run draws them and is
+  clean). Our own `make check-drc-macro-pins` places every marker on such a pin
+  ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
+
+The parity ECO's before-and-after table for both levels is
+[runs/parity-eco-compare.rst](runs/parity-eco-compare.rst), written by `make eco-compare` from this
+run, and the ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
+
+Release 1.0 is not declared. `signoff run --release` allows nothing open, so it cannot pass on
+`voq_top_eco` while the two 'tool:' rows stand, and it was not run to its end there. Its run on
+`voq_slice_eco` is recorded in [runs/make-signoff-3.rst](runs/make-signoff-3.rst).
 
 RTL freeze is declared at commit `7735340`: `rtl/` has not changed since. The frozen outline is
 200 x 162.8 um for the slice and 840 x 385.6 um for the top, and both levels' locked limits hold it
 as a goal.
 
-| Target (specification) | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +69.4 ps; top +40.5 ps; ECO'd slice +10.4 ps (flow's extraction) | make-signoff-2; ECO: E2 |
-| Hold at SS and FF, 10 ps | slack >= 0 | slice +10.1 ps and top +10.2 ps at FF; ECO'd slice +12.1 ps (flow) | make-signoff-2; ECO: E2 |
-| Flat timing across both levels, extracted parasitics, func and shift | slack >= 0 | setup +34.1 ps at SS; hold +12.1 ps at FF, +25.9 ps at SS | `make flat-timing`, make-signoff-2 |
-| Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | testbench `test=workload`, make-signoff-2 |
-| Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | testbench `test=workload`, make-signoff-2 |
-| Dequeue loop slack kept for the parity ECO | >= 150 ps | 363.0 ps frozen, 360.8 ps after the ECO | routed slice, SS; E2 |
-| Parity ECO, instances changed | < 3% | 1.27% (545 added, 5 removed) | `make eco-count`, E2 |
-| Slice starting utilization | 56% | 56.5% at the floorplan, 61.5% routed | `make check-targets`, make-signoff-2 |
-| Channels between slices | <= 12 um | 10 um | `make check-targets`, make-signoff-2 |
-| Layers | slice to M6, top to M7, M8 and M9 power only | slice M6, top M7 for signals | `make check-targets`, sign-off routing |
-| SLVT share of cells | <= 35% per level | slice 4.0%, top 20.8% (SLVT hold cells) | `make check-targets`, make-signoff-2 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.41%, top 1.35% (estimates, typical-only SRAM power) | sign-off ir, make-signoff-2 |
-| Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps at SS, 48.6 ps at TT, 44.0 ps at FF; top 54.3 ps at SS, 46.6 ps at TT, 46.4 ps at FF | `make check-clock-slew`, make-signoff-2 |
-| Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 39,618 placed | sign-off size, make-signoff-2 |
-| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100%; top passes | sign-off mutants, make-signoff-2 |
-| Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches; top passes | sign-off coverage, make-signoff-2 (also in CI) |
-| DRC and LVS | no class beyond a stock block's | slice: 0 beyond the stock classes (33,289 stock markers); top: M4.W.3 only, on the kit macros' pins inside the slices (open, 'tool:'); LVS passes at both levels | sign-off drc, lvs, make-signoff-2 |
-| Power (workload, TT) | | slice 65.5 mW, top 544.3 mW with its eight slices (estimates) | sign-off power, make-signoff-2 |
+| Target (specification) | Limit | Measured, frozen | Measured, with the ECO | Run |
+| --- | --- | --- | --- | --- |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +69.4 ps; top +40.5 ps | slice +25.8 ps; top +40.5 ps | sign-off slack, make-signoff-3 (frozen top: make-signoff-2) |
+| Hold at SS and FF, 10 ps | slack >= 0 | slice +10.1 ps, top +10.2 ps (FF) | slice +10.1 ps, top +10.2 ps (FF) | sign-off slack, make-signoff-3 (frozen top: make-signoff-2) |
+| Flat timing across both levels, extracted parasitics, func and shift | slack >= 0 | setup +34.1 ps at SS; hold +12.1 ps at FF | setup +10.3 ps at SS; hold +5.7 ps at FF | `make flat-timing`, make-signoff-3 |
+| Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | 512 Gb/s | testbench `test=workload`, make-signoff-3 |
+| Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | 13 cycles | testbench `test=workload`, make-signoff-3 |
+| Dequeue loop slack kept for the parity ECO | >= 150 ps | 363.0 ps | 360.8 ps | routed slice, SS, E2 (make-signoff-3 changed the same 550 instances) |
+| Parity ECO, instances changed | < 3% | | 1.27% (545 added, 5 removed); top 0 | `make eco-count` and sign-off goals, make-signoff-3 |
+| Slice starting utilization | 56% | 56.5% at the floorplan, 61.5% routed | 61.7% routed | `make check-targets`, make-signoff-3 |
+| Channels between slices | <= 12 um | 10 um | 10 um | `make check-targets`, make-signoff-3 |
+| Layers | slice to M6, top to M7, M8 and M9 power only | slice M6, top M7 for signals | the same | `make check-targets`, sign-off routing |
+| SLVT share of cells | <= 35% per level | slice 4.0%, top 20.8% | slice 4.3%, top 20.8% | `make check-targets`, make-signoff-3 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.41%, top 1.35% | slice 0.41%, top 1.35% | sign-off ir (estimates, typical-only SRAM power) |
+| Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps, top 54.3 ps (SS) | slice 58.5 ps, top 54.3 ps (SS) | `make check-clock-slew`, make-signoff-3 |
+| Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 39,618 placed | slice 30,758 synthesized, 41,254 placed | sign-off size, make-signoff-3 |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100%; top passes, 2 control survivors caught by `make formal` | slice 96.7% and 100% (survivor now caught by the events run); top passes, the same two ring node survivors | sign-off mutants, make-signoff-3 |
+| Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches | slice 100% and 100% | sign-off coverage, make-signoff-3 |
+| DRC and LVS | no class beyond a stock block's | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes at both levels | sign-off drc, lvs |
+| Power (workload, TT) | | slice 65.5 mW, top 544.3 mW | slice 65.6 mW, top 545.4 mW | sign-off power (estimates) |
 
 `STREAMS` is 48, the allowed value nearest 25,000 cells per slice. Slice timing at the top rests on
 the slice's Liberty views, and the SRAM views are typical-only with a 10% derate, so those figures
 are estimates. Flat timing reads the real netlists and parasitics of both levels.
 
-Closed in this pass: the top's hold miss at FF (the clock tree edits of the routed ECO now come
-before the timing ECO reads its port budgets, [runs/top-eco-reference.rst](runs/top-eco-reference.rst));
-the top's record; a clean-clone `make signoff` with SIGNOFF PASS on the slice and every own check
-passing; our flat timing check, which had printed FAIL but exited 0 and now fails; the parity ECO's
-setup at SS and its equivalence; the sign-off configurations of the ECO (`signoff/voq_slice_eco.toml`,
-`signoff/voq_top_eco.toml`, with a `[frozen]` table, the locked limits and a goal on the changed
-instances); `make signoff` over all four configurations with our checks on both designs; `make views`
-gathering the ECO'd hand-off views; the integration notes.
+Closed in this pass: the whole sign-off of both ECO configurations from one `make signoff` (the
+ECO'd top's run repeated alone after an out-of-memory kill); the ECO testbench on the netlists
+(gate-level 24 of 24, [runs/eco-gatesim.rst](runs/eco-gatesim.rst)); the ECO's before-and-after
+record at both levels; the top mutant survivor on a free-list write mask (the macro model now stops
+on a partial entry write); the two ring node survivors, which the bench cannot see at 5:1 and a
+formal check of the handshake order now catches (`make formal`, `make formal-mutants`, also in
+CI); the ECO slice's survivor with the drop lane's pick exclusion stuck at 1 (a FLUSH meeting a
+pending DRR pick), which the events run now catches by sweeping a FLUSH across a stream's DRR turn,
+in the frozen and in the ECO'd RTL (no sign-off mutant run has been made with it yet); `make
+layouts` builds the frozen top and the ECO'd slice side by side.
 
-Open, each in [signoff/pending](signoff/pending): the two 'tool:' rows of the top, and the parity
-ECO, whose two configurations need a whole run with the reworked bench from one `make signoff`, the ECO's before-and-after record at both levels, and
-`signoff run --release`. The top's mutant run keeps three survivors that need better tests (a stuck
-write-mask bit of a free-list regfile, an inverted read-data hold term and a stuck sample in the
-ring node), and two hand-made mutants of the ECO survive (one equivalent, one a one-cycle pick block
-that no run observes). CI (`.ci/run` with an empty HOME) took 15.5 minutes in a clean-clone trial of `422e307`, with 8 of
-8 steps passed, beside two sign-off runs on the same machine.
+Open, each in [signoff/pending](signoff/pending) or below:
+
+- the two 'tool:' rows of the top, so neither top configuration gives SIGNOFF PASS;
+- release 1.0 (`signoff run --release` on both ECO configurations);
+- a whole run of the frozen `voq_top` from this commit, and release runs, each alone on the
+  machine;
+- two hand-made mutants of the ECO survive (one equivalent, one a one-cycle pick block that no run
+  observes);
+- CI: no clean-clone trial of this commit was made. Each step that changed since the last trial
+  (the free-list model, the events run, the handshake proofs) was run on its own, and the mutant
+  run at the top passed with the model change in make-signoff-3.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, and the early constraint checks of both levels, in three lanes side by side on 15 cores; 15.5 minutes in the last clean-clone trial, most of it the mutants |
-| `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; frozen and ECO side by side) and our own checks on both designs, including the placement of the top's M4.W.3 markers (outside CI); fails unless all four give SIGNOFF PASS and every own check passes |
+| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 15.5 minutes in the last clean-clone trial (of `422e307`, before the proofs were added), most of it the mutants |
+| `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; frozen and ECO side by side) and our own checks on both designs, including the placement of the top's M4.W.3 markers and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes |
 | `make views` | the hand-off views of both levels of the ECO'd design (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC), gathered under `build/handoff/voq_slice` and `build/handoff/voq_top`; the frozen top's views stay under `build/top/views` |
 | `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
 | `make slice` | slice synthesis, floorplan, placement with scan, views, equivalence, floorplan check |
 | `make top-place top-check` | top synthesis with the slice views, floorplan, placement, checks |
 | `make eco-bench` | the parity ECO's patches applied to a copy of the sources under `build/eco/src`, and the ECO's twelve testbench runs on it (ten frozen runs, two frozen runs merged into one, and the parity run) |
-| `make eco-slice` | the parity ECO on the frozen routed slice: patched synthesis, netlist patch, repair, reroute, views, the changed-instance count and equivalence (not closed, see Status) |
+| `make eco-slice` | the parity ECO on the frozen routed slice: patched synthesis, netlist patch, repair, reroute, views, the changed-instance count and equivalence |
 | `make eco-top` | the frozen routed top with the ECO'd slice's views through its own timing ECO stage, fill and GDS with the ECO'd slice |
+| `make eco-compare` | the ECO's before-and-after table (runs/parity-eco-compare.rst) from the last `make signoff` |
+| `make formal`, `make formal-mutants` | the proof of the ring node's handshake order (k-induction with SymbiYosys and z3), and the same check failing on two mutants of the node |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 
 The project needs the `signoff` command (its sign-off), Verilator, Yosys with read_slang,
@@ -139,5 +156,6 @@ link to a cache folder; the checkout builds without anything outside it.
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | the project's own checks |
+| `formal/` | the formal check of the ring node's handshake |
 | `runs/` | the run table and records |
 | `doc/` | specification, interface, design review, integration notes |
