@@ -93,6 +93,16 @@ pick exclusion stuck at 1), for which the events run gained a FLUSH sweep after 
 runs/signoff.csv holds this run's rows for ``voq_slice``, ``voq_slice_eco`` and ``voq_top_eco``,
 and make-signoff-2's rows for ``voq_top``.
 
+Hand-off views
+--------------
+
+``make views`` ran on the same build after the sign-off runs and ended in 122 s with exit status 0.
+It wrote, for both levels of the ECO'd design, under ``build/handoff/voq_slice`` and
+``build/handoff/voq_top``: the GDS, the LEF abstract, Liberty for SS, TT and FF, the netlist, SPEF
+and the SDC of both modes. Each corner's Liberty comes from a session of its own. The top's
+``out_valid`` clock-to-output at the smallest load reads 953.1 ps at SS, 695.8 ps at TT and
+550.0 ps at FF, so the fast view does not carry the slow delays.
+
 Release runs
 ------------
 

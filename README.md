@@ -64,6 +64,8 @@ The two 'tool:' rows of the top, in [signoff/pending](signoff/pending):
 The parity ECO's before-and-after table for both levels is
 [runs/parity-eco-compare.rst](runs/parity-eco-compare.rst), written by `make eco-compare` from this
 run, and the ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
+`make views` then built every hand-off view of both ECO'd levels on the same build (GDS, LEF,
+Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in 122 s.
 
 Release 1.0 is not declared. `signoff run --release` allows nothing open, so it cannot pass on
 `voq_top_eco` while the two 'tool:' rows stand, and it was not run to its end there. Its run on
