@@ -47,8 +47,9 @@ such run that builds the frozen design and the parity ECO and runs all four conf
   ([runs/make-signoff-2.rst](runs/make-signoff-2.rst)).
 - Own checks, on the frozen and on the ECO'd layouts: targets, clock-tree slew at SS, TT and FF,
   scan shift through all 4 slice and 8 top chains, the four-state reset run and flat timing across
-  both levels all pass. `make check-drc-macro-pins` places all 24,854 M4.W.3 markers of the ECO'd top on M4 pins of 81
-  kit macros inside the slices (run after the rerun, since make had found no DRC report).
+  both levels all pass. `make check-drc-macro-pins` places all 24,854 M4.W.3 markers of the
+  ECO'd top on M4 pins of 81 kit macros inside the slices (run after the rerun, since make had
+  found no DRC report; for the frozen top it passed in make-signoff-2 on the same layout).
 
 The two 'tool:' rows of the top, in [signoff/pending](signoff/pending):
 
@@ -56,14 +57,14 @@ The two 'tool:' rows of the top, in [signoff/pending](signoff/pending):
   a gap between the ring clock pocket and the spine. The flow's own check_placement passes. Two
   trials with rows up the middle channel passed the check but broke flat hold on the top's ring
   outputs ([runs/top-channel-rows.rst](runs/top-channel-rows.rst)).
-- DRC: M4.W.3 markers (24,854 in make-signoff-2), all on the M4 supply pins of the kit's macros
+- DRC: M4.W.3 markers (24,854 on each top, in make-signoff-2 and make-signoff-3), all on the M4 supply pins of the kit's macros
   inside the slices, which the top's run does not draw (the slice's own run draws them and is
   clean). Our own `make check-drc-macro-pins` places every marker on such a pin
   ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
 
 The parity ECO's before-and-after table for both levels is
 [runs/parity-eco-compare.rst](runs/parity-eco-compare.rst), written by `make eco-compare` from this
-run, and the ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
+run (its frozen top column from make-signoff-2, on the same layout), and the ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
 `make views` then built every hand-off view of both ECO'd levels on the same build (GDS, LEF,
 Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in 122 s.
 
