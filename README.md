@@ -116,19 +116,19 @@ Open, each in [signoff/pending](signoff/pending) or below:
 
 - the two 'tool:' rows of the top, so neither top configuration gives SIGNOFF PASS;
 - release 1.0 (`signoff run --release` on both ECO configurations);
-- a whole run of the frozen `voq_top` from this commit, and release runs, each alone on the
-  machine;
+- a whole run of the frozen `voq_top` from one `make signoff` with the ECO, and a release run of
+  `voq_top_eco`, each with enough memory beside it;
 - two hand-made mutants of the ECO survive (one equivalent, one a one-cycle pick block that no run
-  observes);
-- CI: no clean-clone trial of this commit was made. Each step that changed since the last trial
-  (the free-list model, the events run, the handshake proofs) was run on its own, and the mutant
-  run at the top passed with the model change in make-signoff-3.
+  observes).
+
+CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 17.3 minutes in a clean-clone trial of
+`62afccf`, at lower priority beside a sign-off release run.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 15.5 minutes in the last clean-clone trial (of `422e307`, before the proofs were added), most of it the mutants |
+| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 17.3 minutes in the last clean-clone trial (of `62afccf`, beside a sign-off run), most of it the mutants |
 | `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; frozen and ECO side by side) and our own checks on both designs, including the placement of the top's M4.W.3 markers and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes |
 | `make views` | the hand-off views of both levels of the ECO'd design (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC), gathered under `build/handoff/voq_slice` and `build/handoff/voq_top`; the frozen top's views stay under `build/top/views` |
 | `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
