@@ -107,8 +107,12 @@ Release runs
 ------------
 
 ``signoff run --release`` was started on both ECO configurations beside make, and both were
-stopped by a memory guard before a verdict (the slice's after 26 passed checks). A release run of ``voq_slice_eco`` alone followed at 03:46 (-j 14, same build and commit).
-It had not ended when this record was written.
+stopped by a memory guard before a verdict (the slice's after 26 passed checks). A release run of ``voq_slice_eco`` alone followed from 03:46 to 04:21 (-j 14, same build and
+commit, beside a CI trial at lower priority). It passed every release bar, its record check
+included (19 of 19 figures within their bounds of runs/signoff.csv)::
+
+  signoff run signoff/voq_slice_eco.toml --release -j 14
+  SIGNOFF PASS voq_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 A release run of ``voq_top_eco`` cannot pass while its placement and DRC checks are open on the
 'tool:' rows, since a release allows nothing open, and it was not run to its end.

@@ -68,9 +68,10 @@ run (its frozen top column from make-signoff-2, on the same layout), and the ECO
 `make views` then built every hand-off view of both ECO'd levels on the same build (GDS, LEF,
 Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in 122 s.
 
-Release 1.0 is not declared. `signoff run --release` allows nothing open, so it cannot pass on
-`voq_top_eco` while the two 'tool:' rows stand, and it was not run to its end there. Its run on
-`voq_slice_eco` is recorded in [runs/make-signoff-3.rst](runs/make-signoff-3.rst).
+Release 1.0 is not declared. `signoff run --release` on `voq_slice_eco` gives **SIGNOFF PASS**
+(30 checks, on make-signoff-3's build of `6af0904`, [runs/make-signoff-3.rst](runs/make-signoff-3.rst)).
+A release allows nothing open, so it cannot pass on `voq_top_eco` while the two 'tool:' rows stand,
+and it was not run to its end there.
 
 RTL freeze is declared at commit `7735340`: `rtl/` has not changed since. The frozen outline is
 200 x 162.8 um for the slice and 840 x 385.6 um for the top, and both levels' locked limits hold it
@@ -115,7 +116,7 @@ layouts` builds the frozen top and the ECO'd slice side by side.
 Open, each in [signoff/pending](signoff/pending) or below:
 
 - the two 'tool:' rows of the top, so neither top configuration gives SIGNOFF PASS;
-- release 1.0 (`signoff run --release` on both ECO configurations);
+- release 1.0 (`signoff run --release` passes on `voq_slice_eco`, not on `voq_top_eco`);
 - a whole run of the frozen `voq_top` from one `make signoff` with the ECO, and a release run of
   `voq_top_eco`, each with enough memory beside it;
 - two hand-made mutants of the ECO survive (one equivalent, one a one-cycle pick block that no run
