@@ -402,3 +402,13 @@ standard-cell area without macros and taps.
      - slices 0 beyond stock; ECO'd top M4.W.3 only (tool), 24,854
      - 
      - make-signoff-3.rst, parity-eco-compare.rst (both slices SIGNOFF PASS; ECO'd top OPEN, 28 pass, 2 open on 'tool:' rows; frozen top stopped in DRC, same layout as W5)
+   * - L1, release run of voq_slice_eco on W6's build
+     - slice (ECO)
+     - whole sign-off with the release bars
+     - +25.8 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-3.rst (SIGNOFF PASS, 30 checks)
