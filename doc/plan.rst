@@ -1102,16 +1102,25 @@ frozen runs ``late_sender`` and ``credit_return`` run together in
    * - isolation
      - Stream 5's list pointed into stream 9's cells (design review R6),
        with the corrupt word met by the DRR lane going on, by the drop lane
-       of a FLUSH and by the pick of a stream that alternates with another:
+       of a FLUSH (while stream 3 starts to flush behind it) and by the pick
+       of a stream that alternates with another:
        no cell of stream 9 is sent, dropped or freed, FLUSH and RESUME of
        the broken stream change nothing and lend nothing, twice the slice's
        cells pass through it afterwards, stream 9 then leaves intact, and
-       after ``rst_n`` the streams and their events work again
+       after ``rst_n`` the streams and their events work again. In slice 4
+       a stream breaks in a turn of quantum 4 beside a FLUSH, with another
+       stream waiting in the pick, and its cells and the next turn's leave
+       at most two cycles apart. A FLUSH then reaches eight breaking
+       streams at offsets of 0 to 7 cycles from their RESUME, and no cell
+       of the stream that they point into is dropped
    * - unused entries
      - Every entry of an idle slice set to fail parity, then one-cell
        streams, cells arriving as the last one is served, flips of bits
        15:10 in entries in use, a flip of each bit of a last cell's entry,
-       and mixed traffic with FAULT, FLUSH and RESUME: no error is raised
+       and mixed traffic with FAULT, FLUSH and RESUME: no error is raised.
+       No cycle is lost either. One- and two-cell turns in all 48 streams
+       leave one cell per cycle, and a stream beside a FLUSH leaves at
+       most two cycles apart
    * - bits
      - A flip of each of bits 0 to 9 in ten streams across the slices:
        each stream breaks at its corrupt entry, the status bits are set

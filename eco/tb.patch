@@ -90,7 +90,7 @@
      int watch_worst;
      int errors;
      int error_limit = 20;
-@@ -189,6 +216,10 @@
+@@ -200,6 +227,10 @@
          fault_cycle[code] = 0;
          resume_cycle[code] = 0;
          drop_floor[code] = 0;
@@ -101,7 +101,7 @@
        end
      endfunction
  
-@@ -207,6 +238,11 @@
+@@ -218,6 +249,11 @@
          refused[key(code, seq)] = 1;
          return;
        end
@@ -113,7 +113,7 @@
        entry.seq = seq;
        entry.sent = cycle;
        entry.flush = 0;
-@@ -218,7 +254,7 @@
+@@ -229,7 +265,7 @@
      // Events
      function void event_seen(int code, logic [1:0] kind, longint cycle);
        watch_t watch;
@@ -122,7 +122,7 @@
          return;
        case (kind)
          FAULT: begin
-@@ -275,6 +311,10 @@
+@@ -291,6 +327,10 @@
          error($sformatf("cycle %0d: stream 0x%0h cell 0x%0h left although it was sent without a credit or during reset", cycle, code, seq));
          return -1;
        end
@@ -133,7 +133,7 @@
        while (queue[code].size() > 0 && queue[code][0].seq != seq) begin
          head = queue[code].pop_front();
          if (head.flush == 0) begin
-@@ -321,6 +361,44 @@
+@@ -341,6 +381,44 @@
        return latency;
      endfunction
  
@@ -180,7 +180,7 @@
        clear();
 --- a/tb/voq_tb.sv
 +++ b/tb/voq_tb.sv
-@@ -521,12 +521,14 @@
+@@ -532,12 +532,14 @@
        error($sformatf("drain did not settle: %0d cells in flight, %0d credits above the reserves", outstanding_total(), sender.excess()));
      board.finish();
      for (int code = 0; code < CODES; code++) begin
@@ -196,7 +196,7 @@
    endtask
  
    // Ring accesses
-@@ -2006,6 +2008,655 @@
+@@ -2119,6 +2121,847 @@
      drain_and_check();
    endtask
  
@@ -229,6 +229,14 @@
 +      cell_held[slice][number] = 0;
 +    end
 +  end
++
++  // Departure cycles of one slice's cells at the egress
++  int depart_slice = -1;
++  longint departures[$];
++
++  always @(posedge clk)
++    if (depart_slice >= 0 && out_valid === 1'b1 && out_ready === 1'b1 && slice_of(int'(out_stream)) == depart_slice)
++      departures.push_back(cycle);
 +
 +  // Cells accepted at the ports, by cycle
 +  always @(posedge clk) begin
@@ -491,6 +499,8 @@
 +    int held;
 +    longint delivered;
 +    delivered = board.delivered_total;
++    send_event(code, RESUME);
++    step(40);
 +    send_event(code, FLUSH);
 +    step(40);
 +    send_event(code, RESUME);
@@ -612,17 +622,23 @@
 +    int neighbour;
 +    int partner;
 +    int filler;
++    int lower;
 +    victim = code_of(slice, 5);
 +    neighbour = code_of(slice, 9);
 +    partner = code_of(slice, 11);
 +    filler = code_of(slice, 20);
++    lower = code_of(slice, 3);
 +
 +    send_event(victim, FAULT);
 +    send_event(neighbour, FAULT);
++    if (way == WAY_FLUSH)
++      send_event(lower, FAULT);
 +    step(4);
 +    repeat (RESERVE) begin
 +      sender.direct.push_back(victim);
 +      sender.direct.push_back(neighbour);
++      if (way == WAY_FLUSH)
++        sender.direct.push_back(lower);
 +    end
 +    wait_direct(200);
 +    step(40);
@@ -631,7 +647,12 @@
 +
 +    case (way)
 +      WAY_TURN: send_event(victim, RESUME);
-+      WAY_FLUSH: send_event(victim, FLUSH);
++      // The lower stream flushes one cycle later, so the drop lane is on the victim and not on the
++      // lowest flushing stream when the word fails.
++      WAY_FLUSH: begin
++        send_event(victim, FLUSH);
++        send_event(lower, FLUSH);
++      end
 +      default: begin
 +        sender.set_backlog(partner, -1);
 +        step(100);
@@ -639,6 +660,10 @@
 +      end
 +    endcase
 +    wait_break(victim);
++    if (way == WAY_FLUSH) begin
++      wait_stream(lower, 200);
++      send_event(lower, RESUME);
++    end
 +    sender.set_backlog(partner, 0);
 +    wait_stream(partner, 400);
 +    if (board.outstanding[neighbour] != RESERVE)
@@ -663,6 +688,8 @@
 +    int ways[3] = '{WAY_TURN, WAY_FLUSH, WAY_PICK};
 +    foreach (ways[index])
 +      isolation_case(5 + index, ways[index]);
++    break_beside_flush(4);
++    flush_at_break(4);
 +    check_status_all();
 +
 +    // After rst_n each stream works again, events included
@@ -675,6 +702,90 @@
 +    for (int slice = 5; slice < SLICES; slice++)
 +      events_one_cell_short(code_of(slice, 5));
 +    drain_and_check();
++  endtask
++
++  // Slice departures from the second on leave at most a given number of cycles apart
++  function automatic void check_gaps(int limit, string what);
++    int gap;
++    gap = 0;
++    for (int index = 2; index < departures.size(); index++)
++      if (departures[index] - departures[index - 1] > gap)
++        gap = int'(departures[index] - departures[index - 1]);
++    $display("parity: %0d cells %s, widest gap %0d cycles", departures.size(), what, gap);
++    if (gap > limit)
++      error($sformatf("cells %s left with a gap of %0d cycles, expected at most %0d", what, gap, limit));
++  endfunction
++
++  // A stream breaks in its turn while the drop lane walks another. The drop lane holds the turn in
++  // the cycle of the failed word, and the stream waiting in the pick follows, so the loop alternates
++  // without a lost cycle.
++  task automatic break_beside_flush(int slice);
++    int broken;
++    int waiting;
++    int flushed;
++    broken = code_of(slice, 6);
++    waiting = code_of(slice, 7);
++    flushed = code_of(slice, 8);
++    ring_write(slice, 8'd6, 8'd4);
++    send_event(broken, FAULT);
++    send_event(waiting, FAULT);
++    send_event(flushed, FAULT);
++    step(4);
++    repeat (RESERVE) begin
++      sender.direct.push_back(broken);
++      sender.direct.push_back(flushed);
++    end
++    repeat (2) sender.direct.push_back(waiting);
++    wait_direct(200);
++    step(40);
++    corrupt_entry(broken, 2, 16'h0004);
++
++    departures.delete();
++    depart_slice = slice;
++    send_event(broken, RESUME);
++    send_event(flushed, FLUSH);
++    send_event(waiting, RESUME);
++    wait_break(broken);
++    wait_stream(waiting, 200);
++    wait_stream(flushed, 200);
++    depart_slice = -1;
++    if (board.outstanding[waiting] != 0 || board.outstanding[flushed] != 0)
++      error($sformatf("streams 0x%0h and 0x%0h still hold %0d and %0d cells after the break", waiting, flushed, board.outstanding[waiting], board.outstanding[flushed]));
++    check_gaps(2, "of a breaking turn beside a FLUSH");
++    send_event(flushed, RESUME);
++    ring_write(slice, 8'd6, 8'd1);
++  endtask
++
++  // A FLUSH that reaches a stream near the cycle of its failed word, at each offset from its RESUME.
++  // At one of them the drop lane would start on the stream at the break.
++  task automatic flush_at_break(int slice);
++    int neighbour;
++    int victim;
++    neighbour = code_of(slice, 40);
++    send_event(neighbour, FAULT);
++    step(4);
++    repeat (RESERVE) sender.direct.push_back(neighbour);
++    wait_direct(100);
++    step(40);
++    hold_cells(neighbour, 1);
++    for (int offset = 0; offset < 8; offset++) begin
++      victim = code_of(slice, 30 + offset);
++      send_event(victim, FAULT);
++      step(4);
++      repeat (RESERVE) sender.direct.push_back(victim);
++      wait_direct(100);
++      step(40);
++      aim_entry(victim, 2, list_cell(neighbour, 1));
++      send_event(victim, RESUME);
++      step(offset);
++      send_event(victim, FLUSH);
++      wait_break(victim, 400);
++      if (board.outstanding[neighbour] != RESERVE)
++        error($sformatf("stream 0x%0h holds %0d of its %0d cells after the FLUSH of 0x%0h at offset %0d", neighbour, board.outstanding[neighbour], RESERVE, victim, offset));
++    end
++    hold_cells(neighbour, 0);
++    send_event(neighbour, RESUME);
++    wait_stream(neighbour, 400);
 +  endtask
 +
 +  // FAULT, cells held, FLUSH drops them, RESUME, and cells flow again
@@ -733,6 +844,9 @@
 +    end
 +    record_on = 0;
 +
++    unused_turns(slice);
++    unused_flush(slice);
++
 +    // Bits 15:10 of the entries in use are not checked
 +    send_event(upper, FAULT);
 +    step(4);
@@ -779,6 +893,84 @@
 +    drain_and_check();
 +    check_capacity(slice, "after the drain");
 +    ring_check(slice, STATUS_ADDRESS, 8'h00);
++  endtask
++
++  // Every entry of the slice fails parity, while the slice holds no cells
++  task automatic unused_entries_fail(int slice);
++    wait_idle();
++    for (int number = 0; number < CELLS; number++)
++      entry_patch(slice, number, 16'hFFFF, 16'h0200);
++    step(2);
++  endtask
++
++  // One and two cells in every stream of the slice, queued behind a stopped egress. Each turn ends on
++  // a last cell, whose entry fails, and the loop must still serve one cell per cycle.
++  task automatic unused_turns(int slice);
++    int cells;
++    int waited;
++    longint span;
++    unused_entries_fail(slice);
++    ready_mode = READY_LOW;
++    for (int round = 0; round < 2; round++)
++      for (int stream = 0; stream < STREAMS; stream++)
++        sender.direct.push_back(code_of(slice, stream));
++    wait_direct(400);
++    step(40);
++    cells = 0;
++    for (int stream = 0; stream < STREAMS; stream++)
++      cells += board.outstanding[code_of(slice, stream)];
++    departures.delete();
++    depart_slice = slice;
++    ready_mode = READY_HIGH;
++    waited = 0;
++    while (departures.size() < cells && waited < 1000) begin
++      step(1);
++      waited++;
++    end
++    depart_slice = -1;
++    span = departures.size() > 0 ? departures[$] - departures[0] + 1 : 0;
++    $display("parity: %0d cells of one- and two-cell turns left in %0d cycles", departures.size(), span);
++    if (departures.size() != cells || span > cells + 4)
++      error($sformatf("slice %0d sent %0d of %0d cells in %0d cycles while last-cell entries fail parity", slice, departures.size(), cells, span));
++  endtask
++
++  // A FLUSH whose last cell's entry fails, beside a stream that keeps its turn. The loop alternates
++  // between the lanes and then gives the turn every cycle, so the stream's cells leave at most two
++  // cycles apart. The stream builds its queue with lent credits behind a stopped egress and keeps it
++  // under FAULT.
++  task automatic unused_flush(int slice);
++    int turn;
++    int flushed;
++    turn = code_of(slice, 40);
++    flushed = code_of(slice, 41);
++    unused_entries_fail(slice);
++    send_event(flushed, FAULT);
++    step(4);
++    repeat (RESERVE) sender.direct.push_back(flushed);
++    wait_direct(100);
++    ready_mode = READY_LOW;
++    repeat (36) sender.direct.push_back(turn);
++    wait_direct(400);
++    step(40);
++    send_event(turn, FAULT);
++    step(8);
++    ready_mode = READY_HIGH;
++    step(100);
++    if (board.outstanding[turn] < 3 * RESERVE)
++      error($sformatf("stream 0x%0h keeps only %0d cells under FAULT", turn, board.outstanding[turn]));
++
++    departures.delete();
++    depart_slice = slice;
++    send_event(turn, RESUME);
++    send_event(flushed, FLUSH);
++    wait_stream(turn, 400);
++    wait_stream(flushed, 400);
++    depart_slice = -1;
++    if (board.outstanding[turn] != 0 || board.outstanding[flushed] != 0)
++      error($sformatf("streams 0x%0h and 0x%0h still hold %0d and %0d cells after the FLUSH", turn, flushed, board.outstanding[turn], board.outstanding[flushed]));
++    check_gaps(2, "of a turn beside a FLUSH");
++    send_event(flushed, RESUME);
++    step(4);
 +  endtask
 +
 +  // ---------------------------------------------------------------- parity: every bit
@@ -852,7 +1044,7 @@
    // ---------------------------------------------------------------- main
    initial begin
      watchdog_cycles = 0;
-@@ -2027,6 +2678,12 @@
+@@ -2140,6 +2983,12 @@
        "resets": test_resets();
        "ring": test_ring();
        "random": test_random();
