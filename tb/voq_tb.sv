@@ -1435,8 +1435,15 @@ module voq_tb;
     events_tenant_flush(slice);
     events_flush_pick(slice);
     events_cell_and_return(code_of(slice, 7));
+
+    // A bit raised after a clear must read back set. The clear is the last ring write before the
+    // error, so a write that the slice applied again would wipe the bit.
+    ring_write(slice, STATUS_ADDRESS, 8'hFF);
     send_event(code_of(slice, 0), RESERVED_EVENT);
     step(10);
+    ring_check(slice, STATUS_ADDRESS, status_expect[slice]);
+    if (status_expect[slice][RESERVED_BIT] !== 1'b1)
+      error("the reserved event raised no status bit in the bench's mirror");
     drain_and_check();
     clear_status_all();
     check_status_all();
