@@ -1117,6 +1117,75 @@ module voq_tb;
     wait_stream(other, 400);
   endtask
 
+  // FLUSH of a backlogged stream offset cycles after the first cell of one of its turns left, so
+  // that the FLUSH keeps its place in the DRR round. Cells go on arriving for sending cycles after
+  // it (with 0, one cell follows it), then the stream drains alone.
+  task automatic flush_in_turn(int flushed, int fill, int offset, int sending, output int found, output int kept);
+    int codes[$];
+    longint start;
+    int waited;
+    int later;
+    codes.push_back(flushed);
+    turn_code = flushed;
+
+    // fill and let the stream be served
+    sender.set_backlog(flushed, -1);
+    step(fill);
+    start = turn_start;
+    waited = 0;
+    while (turn_start == start && waited < 100) begin
+      step(1);
+      waited++;
+    end
+    if (turn_start == start)
+      error($sformatf("stream 0x%0h got no turn in 100 cycles", flushed));
+
+    // FLUSH with cells still arriving
+    step(offset);
+    send_event(flushed, FLUSH);
+    if (sending > 0) begin
+      step(sending);
+      sender.set_backlog(flushed, 0);
+    end else begin
+      sender.set_backlog(flushed, 0);
+      sender.direct.push_back(flushed);
+      wait_direct(100);
+    end
+    wait_stream(flushed, 600);
+
+    // Of the cells the FLUSH found, only those already past the dequeue, the one served and the
+    // one in the pick register leave, oldest first. Every cell sent from the FLUSH cycle on leaves
+    // behind them, so once the stream is empty the tally is complete.
+    found = board.tally_found[flushed];
+    kept = board.tally_kept[flushed];
+    later = board.tally_later[flushed];
+    if (board.outstanding[flushed] != 0)
+      error($sformatf("FLUSH of stream 0x%0h at offset %0d: %0d cells sent after it never left", flushed, offset, board.outstanding[flushed]));
+    if (kept > LEAVE_AFTER_EVENT_MAX)
+      error($sformatf("FLUSH of stream 0x%0h at offset %0d: %0d of the %0d cells it found still left", flushed, offset, kept, found));
+    if (found - kept < 1)
+      error($sformatf("FLUSH of stream 0x%0h at offset %0d dropped none of the %0d cells it found", flushed, offset, found));
+    if (later < 1)
+      error($sformatf("FLUSH of stream 0x%0h at offset %0d: no cell sent during the flush left", flushed, offset));
+
+    // one credit back for each cell, whether it left or was dropped
+    wait_credits(codes, RESERVE, $sformatf("after the FLUSH at offset %0d", offset));
+    turn_code = -1;
+  endtask
+
+  // FLUSH in the pick phase of one stream, with a short fill and drain
+  task automatic flush_in_pick(int flushed, ref int total_found, ref int total_dropped, ref int worst_kept);
+    int found;
+    int kept;
+    for (int offset = 10; offset < 12; offset++) begin
+      flush_in_turn(flushed, 40, offset, 0, found, kept);
+      total_found += found;
+      total_dropped += found - kept;
+      if (kept > worst_kept)
+        worst_kept = kept;
+    end
+  endtask
+
   // FLUSH of a backlogged stream in every cycle of its DRR round. Egress at half rate keeps the
   // slice backlogged, and the two streams after the flushed one have longer turns, so its next cell
   // waits in the pick register through most of the turn before its own. The sweep then meets the
@@ -1125,83 +1194,69 @@ module voq_tb;
   task automatic events_flush_pick(int slice);
     int flushed;
     int others[2];
-    int codes[$];
     int quanta[3] = '{1, 2, 3};
-    longint start;
-    int waited;
     int found;
     int kept;
-    int later;
     int total_found;
     int total_dropped;
     int worst_kept;
     flushed = code_of(slice, 40);
     others[0] = code_of(slice, 41);
     others[1] = code_of(slice, 42);
-    codes.push_back(flushed);
     foreach (quanta[index])
       ring_write(slice, 8'(40 + index), 8'(quanta[index]));
     foreach (others[index])
       sender.set_backlog(others[index], -1);
-    turn_code = flushed;
     ready_mode = READY_HALF;
     total_found = 0;
     total_dropped = 0;
     worst_kept = 0;
 
     for (int offset = 0; offset < 24; offset++) begin
-      // fill and let the stream be served
-      sender.set_backlog(flushed, -1);
-      step(200);
-      start = turn_start;
-      waited = 0;
-      while (turn_start == start && waited < 100) begin
-        step(1);
-        waited++;
-      end
-      if (turn_start == start)
-        error($sformatf("stream 0x%0h got no turn in 100 cycles", flushed));
-
-      // FLUSH with cells still arriving, then drain the stream alone
-      step(offset);
-      send_event(flushed, FLUSH);
-      step(40);
-      sender.set_backlog(flushed, 0);
-      wait_stream(flushed, 600);
-
-      // Of the cells the FLUSH found, only those already past the dequeue, the one served and the
-      // one in the pick register leave, oldest first. Every cell sent from the FLUSH cycle on leaves
-      // behind them, so once the stream is empty the tally is complete.
-      found = board.tally_found[flushed];
-      kept = board.tally_kept[flushed];
-      later = board.tally_later[flushed];
-      if (board.outstanding[flushed] != 0)
-        error($sformatf("FLUSH of stream 0x%0h at offset %0d: %0d cells sent after it never left", flushed, offset, board.outstanding[flushed]));
-      if (kept > LEAVE_AFTER_EVENT_MAX)
-        error($sformatf("FLUSH of stream 0x%0h at offset %0d: %0d of the %0d cells it found still left", flushed, offset, kept, found));
-      if (found - kept < 1)
-        error($sformatf("FLUSH of stream 0x%0h at offset %0d dropped none of the %0d cells it found", flushed, offset, found));
-      if (later < 1)
-        error($sformatf("FLUSH of stream 0x%0h at offset %0d: no cell sent during the flush left", flushed, offset));
+      flush_in_turn(flushed, 200, offset, 40, found, kept);
       total_found += found;
       total_dropped += found - kept;
       if (kept > worst_kept)
         worst_kept = kept;
-
-      // one credit back for each cell, whether it left or was dropped
-      wait_credits(codes, RESERVE, $sformatf("after the FLUSH at offset %0d", offset));
     end
     $display("RESULT flush_pick: stream 0x%0h, 24 offsets, %0d cells found, %0d dropped, at most %0d left after a FLUSH",
              flushed, total_found, total_dropped, worst_kept);
+
+    // The drop lane's pick exclusion is one bit per stream, so every other stream of the slice
+    // meets a FLUSH in its pick phase too, at offsets 10 and 11 of the same round. Streams 41 and 42
+    // follow each of them in the round as they follow stream 40, and 43 and 44 then take their place
+    // for the last two.
+    total_found = 0;
+    total_dropped = 0;
+    worst_kept = 0;
+    for (int stream = 0; stream < STREAMS; stream++)
+      if (stream < 40 || stream > 42)
+        flush_in_pick(code_of(slice, stream), total_found, total_dropped, worst_kept);
 
     foreach (others[index])
       sender.set_backlog(others[index], 0);
     foreach (others[index])
       wait_stream(others[index], 400);
-    turn_code = -1;
-    ready_mode = READY_HIGH;
     foreach (quanta[index])
       ring_write(slice, 8'(40 + index), 8'h01);
+    others[0] = code_of(slice, 43);
+    others[1] = code_of(slice, 44);
+    foreach (others[index]) begin
+      ring_write(slice, 8'(43 + index), 8'(quanta[index + 1]));
+      sender.set_backlog(others[index], -1);
+    end
+    for (int stream = 41; stream < 43; stream++)
+      flush_in_pick(code_of(slice, stream), total_found, total_dropped, worst_kept);
+    $display("RESULT flush_pick: %0d more streams, offsets 10 and 11, %0d cells found, %0d dropped, at most %0d left after a FLUSH",
+             STREAMS - 1, total_found, total_dropped, worst_kept);
+
+    foreach (others[index])
+      sender.set_backlog(others[index], 0);
+    foreach (others[index])
+      wait_stream(others[index], 400);
+    ready_mode = READY_HIGH;
+    foreach (others[index])
+      ring_write(slice, 8'(43 + index), 8'h01);
 
     // A cell number freed twice would be handed out twice once the free lists come round, so twice
     // the slice's cells pass through it and the scoreboard checks every one of them
