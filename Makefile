@@ -25,11 +25,13 @@ test:
 	scripts/ci.sh
 
 # Every level to GDS, the frozen design and its parity ECO, then the whole sign-off of the four
-# configurations and our own checks on both designs (outside CI). The frozen and the ECO'd levels
-# run side by side, each slice ahead of its top, whose levels check reads the slice's run. Every
-# part runs, and the target fails unless all four give SIGNOFF PASS and every check of our own passes.
+# configurations and our own checks on both designs (outside CI). The two slices run side by side,
+# ahead of the tops, whose levels check reads the slice's run. The tops run one after the other on
+# every core, because two top runs at their peak need more than the machine's 47 GB. Every part
+# runs, and the target fails unless all four give SIGNOFF PASS and every check of our own passes.
 SIGNOFF_OUT := $(BUILD)/signoff_full
 SIGNOFF_CORES := 7
+SIGNOFF_TOP_CORES := 14
 # --record after a change that moves the figures, so that runs/signoff.csv takes them
 SIGNOFF_FLAGS ?=
 
@@ -54,10 +56,10 @@ ECO_CHECKS := CHECKS_DIR=$(BUILD)/own_checks_eco CHECK_SLICE_FINAL=$(BUILD)/eco/
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_OUT)
-	@run() { signoff run signoff/$$1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$1 > $(SIGNOFF_OUT)/$$1.txt 2>&1; }; \
-	{ run voq_slice; run voq_top; } & \
-	{ run voq_slice_eco; run voq_top_eco; } & \
-	wait; \
+	@run() { signoff run signoff/$$1.toml -j $$2 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$1 > $(SIGNOFF_OUT)/$$1.txt 2>&1; }; \
+	run voq_slice $(SIGNOFF_CORES) & run voq_slice_eco $(SIGNOFF_CORES) & wait; \
+	run voq_top $(SIGNOFF_TOP_CORES); \
+	run voq_top_eco $(SIGNOFF_TOP_CORES); \
 	status=0; \
 	for level in voq_slice voq_top voq_slice_eco voq_top_eco; do \
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(SIGNOFF_OUT)/$$level.txt; \
