@@ -412,3 +412,53 @@ standard-cell area without macros and taps.
      - 0 beyond stock
      - 
      - make-signoff-3.rst (SIGNOFF PASS, 30 checks)
+   * - W7, make-signoff-4 (clean clone of 02ef454), frozen design and parity ECO
+     - both
+     - GDS, whole sign-off of three configurations
+     - +25.8 ECO'd slice, +69.4 slice; +40.5 ECO'd top (sign-off)
+     - 0
+     - +10.1 both slices, +10.2 ECO'd top (FF, sign-off)
+     - 
+     - slices 0 beyond stock; ECO'd top M4.W.3 only (tool), 24,854
+     - 
+     - make-signoff-4.rst (layouts equal to W6's; both slices SIGNOFF PASS; ECO'd top OPEN, 28 pass, 2 open on 'tool:' rows; frozen top ended for memory)
+   * - M2, better tests for sign-off survivors 90 and 8 of W7
+     - both
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make-signoff-4.rst (status clear before the reserved event; FLUSH in the pick phase of every stream; both mutants fail, benches 12 of 12)
+   * - H1, 44 hand-made mutants of the parity logic
+     - slice (ECO)
+     - ECO testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make-signoff-4.rst (42 fail after five new parity cases; 1 equivalent; 1 moves only the drop schedule)
+   * - L2, release run of voq_slice_eco on W7's build
+     - slice (ECO)
+     - whole sign-off with the release bars
+     - +25.8 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-4.rst (SIGNOFF PASS, 30 checks)
+   * - L3, release run of voq_top_eco on W7's build
+     - top (ECO)
+     - whole sign-off with the release bars
+     - +40.5 (sign-off)
+     - 0
+     - +10.2 (FF, sign-off)
+     - 
+     - M4.W.3 only (tool), 24,854
+     - 
+     - make-signoff-4.rst (SIGNOFF FAIL: 29 pass, placement and DRC fail on the 'tool:' rows)

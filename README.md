@@ -11,7 +11,7 @@ specification's Parity ECO section.
 
 ![routed top with the parity ECO: eight slices around the spine](doc/figures/voq_top.png)
 
-The routed top with the ECO'd slices (840 x 385.6 um) of commit `6af0904` (run make-signoff-3),
+The routed top with the ECO'd slices (840 x 385.6 um) of commit `02ef454` (run make-signoff-4),
 with its eight slices outlined and named, drawn from its GDS by `make pictures` (metal layers
 dimmed; the SRAM macros have no layout in the kit). The slice picture,
 [doc/figures/voq_slice.png](doc/figures/voq_slice.png), outlines and names its 13 macros.
@@ -23,14 +23,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. Both slices, the frozen one and the
-ECO'd one, give SIGNOFF PASS, and every own check passes on both designs. The top cannot give
-SIGNOFF PASS, frozen or ECO'd, while two checks stay open on rows with a 'tool:' reason (below), and
-`signoff run --release`, at which nothing may be open, cannot pass either.
+**Release 1.0 is declared at commit `02ef454`, and it is not signed off.** Both slices, the frozen
+one and the ECO'd one, give SIGNOFF PASS, and every own check passes on both designs (the frozen
+top's DRC marker check on make-signoff-2's report, below). The top cannot give SIGNOFF PASS, frozen or ECO'd, while two of its checks stay open on rows with a 'tool:'
+reason, faults of the sign-off command that the project cannot mend (below). For the same reason
+`signoff run --release`, at which nothing may be open, passes on `voq_slice_eco` and fails on
+`voq_top_eco`. The hand-off and the release go on from this routed database, as the specification
+allows for a fault of the command.
 
 The figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-`6af0904` with an empty build folder ([runs/make-signoff-3.rst](runs/make-signoff-3.rst)), the first
-such run that builds the frozen design and the parity ECO and runs all four configurations:
+`02ef454` with an empty build folder ([runs/make-signoff-4.rst](runs/make-signoff-4.rst)). Its four
+final DEFs equal those of make-signoff-3 line for line, so the layouts repeat exactly.
 
 - `voq_slice`: **SIGNOFF PASS** (28 checks).
 - `voq_slice_eco`: **SIGNOFF PASS** (29 checks), among them the frozen check (outline, ports, pins,
@@ -38,18 +41,27 @@ such run that builds the frozen design and the parity ECO and runs all four conf
   43,226, 1.27%).
 - `voq_top_eco`: SIGNOFF OPEN, 28 checks passed, among them the frozen check (6 of 6, 0 cells
   changed), levels (the ECO'd slice's PASS on the same GDS), gatesim, LVS and slack. Placement and
-  DRC are open on the two 'tool:' rows below. This configuration ran again alone on the same build,
-  with make's own command, after its first run had been ended by the out-of-memory killer.
-- `voq_top`: 26 checks passed and placement was open when the run was stopped in its DRC, to give
-  the cores to `voq_top_eco`, whose first run the out-of-memory killer had ended (two release runs
-  had been started beside make). Its layout is the same as in run make-signoff-2 (equal DEF), whose
+  DRC are open on the two 'tool:' rows below.
+- `voq_top`: ended by us 13 minutes in, when the two tops' runs together ran the machine out of
+  memory, to keep the ECO'd top's run. Its layout is the one of make-signoff-2 (equal DEF), whose
   whole run passed 27 checks with placement and DRC open on the same 'tool:' rows
-  ([runs/make-signoff-2.rst](runs/make-signoff-2.rst)).
+  ([runs/make-signoff-2.rst](runs/make-signoff-2.rst)). `make signoff` now runs the two tops one
+  after the other, and has not run whole since that change.
 - Own checks, on the frozen and on the ECO'd layouts: targets, clock-tree slew at SS, TT and FF,
-  scan shift through all 4 slice and 8 top chains, the four-state reset run and flat timing across
-  both levels all pass. `make check-drc-macro-pins` places all 24,854 M4.W.3 markers of the
-  ECO'd top on M4 pins of 81 kit macros inside the slices (run after the rerun, since make had
-  found no DRC report; for the frozen top it passed in make-signoff-2 on the same layout).
+  scan shift through all 4 slice and 8 top chains, the four-state reset run, flat timing across
+  both levels, and the ring node's handshake proofs with their two mutants all pass. `make check-drc-macro-pins` places all 24,854 M4.W.3
+  markers of the ECO'd top on M4 pins of 81 kit macros inside the slices. On the frozen top it
+  fails, because that run was ended before its DRC (it passed in make-signoff-2 on the same layout).
+
+Release runs on make-signoff-4's build ([runs/make-signoff-4.rst](runs/make-signoff-4.rst)):
+
+- `voq_slice_eco`: **SIGNOFF PASS** (30 checks, its record check included).
+- `voq_top_eco`: SIGNOFF FAIL, 29 checks passed, its record check included. Placement and DRC fail
+  on the two 'tool:' rows, which a release does not allow to stay open, and nothing else fails.
+
+Commits after `02ef454` change only the testbench (three better tests for mutant survivors), the
+order of the runs in `make signoff`, and documents. The RTL, constraints, flow and layouts of the
+release are those of `02ef454`.
 
 The two 'tool:' rows of the top, in [signoff/pending](signoff/pending):
 
@@ -57,21 +69,17 @@ The two 'tool:' rows of the top, in [signoff/pending](signoff/pending):
   a gap between the ring clock pocket and the spine. The flow's own check_placement passes. Two
   trials with rows up the middle channel passed the check but broke flat hold on the top's ring
   outputs ([runs/top-channel-rows.rst](runs/top-channel-rows.rst)).
-- DRC: M4.W.3 markers (24,854 on each top, in make-signoff-2 and make-signoff-3), all on the M4 supply pins of the kit's macros
-  inside the slices, which the top's run does not draw (the slice's own run draws them and is
-  clean). Our own `make check-drc-macro-pins` places every marker on such a pin
-  ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
+- DRC: M4.W.3 markers (24,854 on each top, in make-signoff-2, make-signoff-3 and make-signoff-4),
+  all on the M4 supply pins of the kit's macros inside the slices, which the top's run does not
+  draw (the slice's own run draws them and is clean). Our own `make check-drc-macro-pins` places
+  every marker on such a pin ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
 
 The parity ECO's before-and-after table for both levels is
-[runs/parity-eco-compare.rst](runs/parity-eco-compare.rst), written by `make eco-compare` from this
-run (its frozen top column from make-signoff-2, on the same layout), and the ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
-`make views` then built every hand-off view of both ECO'd levels on the same build (GDS, LEF,
-Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in 122 s.
-
-Release 1.0 is not declared. `signoff run --release` on `voq_slice_eco` gives **SIGNOFF PASS**
-(30 checks, on make-signoff-3's build of `6af0904`, [runs/make-signoff-3.rst](runs/make-signoff-3.rst)).
-A release allows nothing open, so it cannot pass on `voq_top_eco` while the two 'tool:' rows stand,
-and it was not run to its end there.
+[runs/parity-eco-compare.rst](runs/parity-eco-compare.rst), written by `make eco-compare` from
+make-signoff-3 (its frozen top column from make-signoff-2), whose layouts and figures make-signoff-4
+repeated. The ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
+`make views` built every hand-off view of both ECO'd levels on make-signoff-4's build (GDS, LEF,
+Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in 114 s.
 
 RTL freeze is declared at commit `7735340`: `rtl/` has not changed since. The frozen outline is
 200 x 162.8 um for the slice and 840 x 385.6 um for the top, and both levels' locked limits hold it
@@ -79,22 +87,22 @@ as a goal.
 
 | Target (specification) | Limit | Measured, frozen | Measured, with the ECO | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +69.4 ps; top +40.5 ps | slice +25.8 ps; top +40.5 ps | sign-off slack, make-signoff-3 (frozen top: make-signoff-2) |
-| Hold at SS and FF, 10 ps | slack >= 0 | slice +10.1 ps, top +10.2 ps (FF) | slice +10.1 ps, top +10.2 ps (FF) | sign-off slack, make-signoff-3 (frozen top: make-signoff-2) |
-| Flat timing across both levels, extracted parasitics, func and shift | slack >= 0 | setup +34.1 ps at SS; hold +12.1 ps at FF | setup +10.3 ps at SS; hold +5.7 ps at FF | `make flat-timing`, make-signoff-3 |
-| Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | 512 Gb/s | testbench `test=workload`, make-signoff-3 |
-| Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | 13 cycles | testbench `test=workload`, make-signoff-3 |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +69.4 ps; top +40.5 ps | slice +25.8 ps; top +40.5 ps | sign-off slack, make-signoff-4 (frozen top: make-signoff-2) |
+| Hold at SS and FF, 10 ps | slack >= 0 | slice +10.1 ps, top +10.2 ps (FF) | slice +10.1 ps, top +10.2 ps (FF) | sign-off slack, make-signoff-4 (frozen top: make-signoff-2) |
+| Flat timing across both levels, extracted parasitics, func and shift | slack >= 0 | setup +34.1 ps at SS; hold +12.1 ps at FF | setup +10.3 ps at SS; hold +5.7 ps at FF | `make flat-timing`, make-signoff-4 |
+| Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | 512 Gb/s | testbench `test=workload`, make-signoff-4 |
+| Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | 13 cycles | testbench `test=workload`, make-signoff-4 |
 | Dequeue loop slack kept for the parity ECO | >= 150 ps | 363.0 ps | 360.8 ps | routed slice, SS, E2 (make-signoff-3 changed the same 550 instances) |
-| Parity ECO, instances changed | < 3% | | 1.27% (545 added, 5 removed); top 0 | `make eco-count` and sign-off goals, make-signoff-3 |
-| Slice starting utilization | 56% | 56.5% at the floorplan, 61.5% routed | 61.7% routed | `make check-targets`, make-signoff-3 |
-| Channels between slices | <= 12 um | 10 um | 10 um | `make check-targets`, make-signoff-3 |
+| Parity ECO, instances changed | < 3% | | 1.27% (545 added, 5 removed); top 0 | `make eco-count` and sign-off goals, make-signoff-4 |
+| Slice starting utilization | 56% | 56.5% at the floorplan, 61.5% routed | 61.7% routed | `make check-targets`, make-signoff-4 |
+| Channels between slices | <= 12 um | 10 um | 10 um | `make check-targets`, make-signoff-4 |
 | Layers | slice to M6, top to M7, M8 and M9 power only | slice M6, top M7 for signals | the same | `make check-targets`, sign-off routing |
-| SLVT share of cells | <= 35% per level | slice 4.0%, top 20.8% | slice 4.3%, top 20.8% | `make check-targets`, make-signoff-3 |
+| SLVT share of cells | <= 35% per level | slice 4.0%, top 20.8% | slice 4.3%, top 20.8% | `make check-targets`, make-signoff-4 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.41%, top 1.35% | slice 0.41%, top 1.35% | sign-off ir (estimates, typical-only SRAM power) |
-| Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps, top 54.3 ps (SS) | slice 58.5 ps, top 54.3 ps (SS) | `make check-clock-slew`, make-signoff-3 |
-| Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 39,618 placed | slice 30,758 synthesized, 41,254 placed | sign-off size, make-signoff-3 |
-| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100%; top passes, 2 control survivors caught by `make formal` | slice 96.7% and 100% (survivor now caught by the events run); top passes, the same two ring node survivors | sign-off mutants, make-signoff-3 |
-| Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches | slice 100% and 100% | sign-off coverage, make-signoff-3 |
+| Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps, top 54.3 ps (SS) | slice 58.5 ps, top 54.3 ps (SS) | `make check-clock-slew`, make-signoff-4 |
+| Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 39,618 placed | slice 30,758 synthesized, 41,254 placed | sign-off size, make-signoff-4 |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 95% (survivor now caught by the events run); top 100% and 90% (make-signoff-3), 2 control survivors caught by `make formal` | slice 96.7% and 95% (both survivors now caught by the events run); top 100% and 90%, the same two ring node survivors | sign-off mutants, make-signoff-4 |
+| Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches | slice 100% and 100% | sign-off coverage, make-signoff-4 |
 | DRC and LVS | no class beyond a stock block's | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes at both levels | sign-off drc, lvs |
 | Power (workload, TT) | | slice 65.5 mW, top 544.3 mW | slice 65.6 mW, top 545.4 mW | sign-off power (estimates) |
 
@@ -102,35 +110,35 @@ as a goal.
 the slice's Liberty views, and the SRAM views are typical-only with a 10% derate, so those figures
 are estimates. Flat timing reads the real netlists and parasitics of both levels.
 
-Closed in this pass: the whole sign-off of both ECO configurations from one `make signoff` (the
-ECO'd top's run repeated alone after an out-of-memory kill); the ECO testbench on the netlists
-(gate-level 24 of 24, [runs/eco-gatesim.rst](runs/eco-gatesim.rst)); the ECO's before-and-after
-record at both levels; the top mutant survivor on a free-list write mask (the macro model now stops
-on a partial entry write); the two ring node survivors, which the bench cannot see at 5:1 and a
-formal check of the handshake order now catches (`make formal`, `make formal-mutants`, also in
-CI); the ECO slice's survivor with the drop lane's pick exclusion stuck at 1 (a FLUSH meeting a
-pending DRR pick), which the events run now catches by sweeping a FLUSH across a stream's DRR turn,
-in the frozen and in the ECO'd RTL (no sign-off mutant run has been made with it yet); `make
-layouts` builds the frozen top and the ECO'd slice side by side.
+Closed in this pass: a fourth `make signoff` on a clean clone, whose layouts repeat make-signoff-3's
+exactly and whose ECO'd slice and top runs repeat its verdicts and figures; the release runs of both
+ECO configurations to their verdicts, and release 1.0 declared as not signed off; better tests for
+the two sign-off survivors that remained on the slices (the ring node's register strobe stuck at 1,
+now caught by a status read right after a clear, and the drop lane's pick exclusion on any one
+stream, now caught by a FLUSH in the pick phase of every stream); five new cases in the ECO's parity
+run, after which 42 of 44 hand-made mutants of the parity logic fail; `make signoff` runs the two
+tops one after the other, so that their runs fit in memory.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- the two 'tool:' rows of the top, so neither top configuration gives SIGNOFF PASS;
-- release 1.0 (`signoff run --release` passes on `voq_slice_eco`, not on `voq_top_eco`);
-- a whole run of the frozen `voq_top` from one `make signoff` with the ECO, and a release run of
-  `voq_top_eco`, each with enough memory beside it;
-- two hand-made mutants of the ECO survive (one equivalent, one a one-cycle pick block that no run
-  observes).
+- the two 'tool:' rows of the top, so neither top configuration gives SIGNOFF PASS and the top's
+  release run fails;
+- a whole run of the frozen `voq_top` from one `make signoff` (ended for memory in make-signoff-4;
+  make-signoff-2's run on the same layout stands for it);
+- no sign-off mutant run has been made with the two new tests of the events run;
+- two hand-made mutants of the parity logic survive: one is equivalent by reading (no proof run),
+  and one, which makes the drop lane leave its stream on any break and start again a cycle later,
+  moves only the drop schedule, which the specification does not fix and no port shows.
 
-CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 17.3 minutes in a clean-clone trial of
-`62afccf`, at lower priority beside a sign-off release run.
+CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 19.9 minutes in a clean-clone trial of
+`d7eaa02`, at the lowest priority beside two release runs, and in 805 s on the landing of `02ef454`.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 17.3 minutes in the last clean-clone trial (of `62afccf`, beside a sign-off run), most of it the mutants |
-| `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; frozen and ECO side by side) and our own checks on both designs, including the placement of the top's M4.W.3 markers and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes |
+| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 19.9 minutes in the last clean-clone trial (of `d7eaa02`, beside two sign-off runs), most of it the mutants |
+| `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; the slices side by side, then the tops one after the other) and our own checks on both designs, including the placement of the top's M4.W.3 markers and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes |
 | `make views` | the hand-off views of both levels of the ECO'd design (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC), gathered under `build/handoff/voq_slice` and `build/handoff/voq_top`; the frozen top's views stay under `build/top/views` |
 | `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
 | `make slice` | slice synthesis, floorplan, placement with scan, views, equivalence, floorplan check |
