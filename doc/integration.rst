@@ -454,8 +454,8 @@ signoff/pending, and the README says what is open):
   the top's ring outputs and were not kept.
 * Sign-off's DRC of the top draws no pins for the kit's macros inside the
   slices, so each via landing on their M4 supply pins breaks M4.W.3 there
-  (24,854 markers in runs make-signoff-2 and make-signoff-3). The slice's own run, with the pins
-  drawn, is clean. Every marker lies on such a pin
+  (24,854 markers in runs make-signoff-2, make-signoff-3 and
+  make-signoff-4). The slice's own run, with the pins drawn, is clean. Every marker lies on such a pin
   (``make check-drc-macro-pins``). The chip's merge, with the memories' real
   layouts, must check these landings again.
 * The kit's SRAM and register-file views are typical only. Timing through
