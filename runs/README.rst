@@ -431,7 +431,7 @@ standard-cell area without macros and taps.
      - 
      - 
      - 
-     - make-signoff-4.rst (status clear before the reserved event; FLUSH in the pick phase of every stream; both mutants fail, benches 12 of 12)
+     - make-signoff-4.rst (status clear before the reserved event; FLUSH in the pick phase of every stream; sign-off mutants of both slices then 30 of 30 and 20 of 20)
    * - H1, 44 hand-made mutants of the parity logic
      - slice (ECO)
      - ECO testbench

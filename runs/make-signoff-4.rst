@@ -139,7 +139,27 @@ in its pick phase (commit ``cdca845``), and the mutant fails on stream 34, 0 and
 
 These runs used the bench's own checks with the RTL's assertions compiled out, as the sign-off's
 mutants are simulated. The events run now takes 7.4 s instead of 4.9 s. The frozen bench and the
-ECO bench pass 12 of 12 with both changes. No sign-off mutant run has been made with them yet.
+ECO bench pass 12 of 12 with both changes.
+
+Sign-off's mutant check was then run alone on both slices, on a clean clone of ``d7eaa02``
+(``signoff run ... --only mutants -j 7``, three minutes each). The draw is the same, and no mutant
+survives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All
+     - Control
+     - Caught by the events run
+   * - ``voq_slice``
+     - 30 of 30
+     - 20 of 20 (1 proved equivalent and replaced)
+     - 90
+   * - ``voq_slice_eco``
+     - 30 of 30
+     - 20 of 20 (1 proved equivalent and replaced)
+     - 8 and 90
 
 Survivors 103 and 106 of the ECO'd top are the ring node's ``sample && !reg_write`` inverted and
 ``sample`` stuck at 1, which ``make formal-mutants`` catches (as its mutants 104 and 107).

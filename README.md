@@ -101,7 +101,7 @@ as a goal.
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.41%, top 1.35% | slice 0.41%, top 1.35% | sign-off ir (estimates, typical-only SRAM power) |
 | Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps, top 54.3 ps (SS) | slice 58.5 ps, top 54.3 ps (SS) | `make check-clock-slew`, make-signoff-4 |
 | Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 39,618 placed | slice 30,758 synthesized, 41,254 placed | sign-off size, make-signoff-4 |
-| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 95% (survivor now caught by the events run); top 100% and 90% (make-signoff-3), 2 control survivors caught by `make formal` | slice 96.7% and 95% (both survivors now caught by the events run); top 100% and 90%, the same two ring node survivors | sign-off mutants, make-signoff-4 |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100% (95% in make-signoff-4, before the new events test); top 100% and 90% (make-signoff-3), 2 control survivors caught by `make formal` | slice 100% and 100% (96.7% and 95% before the new events tests); top 100% and 90%, the same two ring node survivors | sign-off mutants, slices alone on `d7eaa02`, top make-signoff-4 |
 | Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches | slice 100% and 100% | sign-off coverage, make-signoff-4 |
 | DRC and LVS | no class beyond a stock block's | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes at both levels | sign-off drc, lvs |
 | Power (workload, TT) | | slice 65.5 mW, top 544.3 mW | slice 65.6 mW, top 545.4 mW | sign-off power (estimates) |
@@ -115,7 +115,8 @@ exactly and whose ECO'd slice and top runs repeat its verdicts and figures; the 
 ECO configurations to their verdicts, and release 1.0 declared as not signed off; better tests for
 the two sign-off survivors that remained on the slices (the ring node's register strobe stuck at 1,
 now caught by a status read right after a clear, and the drop lane's pick exclusion on any one
-stream, now caught by a FLUSH in the pick phase of every stream); five new cases in the ECO's parity
+stream, now caught by a FLUSH in the pick phase of every stream), after which sign-off's mutant
+check leaves no survivor on either slice; five new cases in the ECO's parity
 run, after which 42 of 44 hand-made mutants of the parity logic fail; `make signoff` runs the two
 tops one after the other, so that their runs fit in memory.
 
@@ -125,7 +126,6 @@ Open, each in [signoff/pending](signoff/pending) or below:
   release run fails;
 - a whole run of the frozen `voq_top` from one `make signoff` (ended for memory in make-signoff-4;
   make-signoff-2's run on the same layout stands for it);
-- no sign-off mutant run has been made with the two new tests of the events run;
 - two hand-made mutants of the parity logic survive: one is equivalent by reading (no proof run),
   and one, which makes the drop lane leave its stream on any break and start again a cycle later,
   moves only the drop schedule, which the specification does not fix and no port shows.
