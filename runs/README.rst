@@ -421,7 +421,7 @@ standard-cell area without macros and taps.
      - 
      - slices 0 beyond stock; ECO'd top M4.W.3 only (tool), 24,854
      - 
-     - make-signoff-4.rst (layouts equal to W6's; both slices SIGNOFF PASS; ECO'd top OPEN, 28 pass, 2 open on 'tool:' rows; frozen top ended for memory)
+     - make-signoff-4.rst (layouts equal to W6's; both slices SIGNOFF PASS; ECO'd top OPEN, 28 pass, 2 open on 'tool:' rows; frozen top ended for memory, then alone on the same build OPEN, 27 pass, the same 2 open)
    * - M2, better tests for sign-off survivors 90 and 8 of W7
      - both
      - testbench

@@ -31,6 +31,9 @@ every figure of the slices' runs equals make-signoff-3's.
    * - ``voq_top`` whole run
      - 05:40 to 05:53
      - ended by us after 9 checks had passed, when memory ran out (below)
+   * - ``voq_top`` whole run again, alone, on the same build (-j 14)
+     - 09:01 to 10:14
+     - SIGNOFF OPEN, 27 checks passed, placement and DRC open on the 'tool:' rows
    * - own checks on the frozen and on the ECO'd layouts
      - 07:36 to 08:11
      - all pass, except check-drc-macro-pins on the frozen top, which had no DRC report to read
@@ -42,13 +45,19 @@ Both tops' runs were in their first checks together at 05:48. Each sign-off proc
 12.5 GB, the frozen top's equivalence and structure proofs ran two Yosys processes of 6 GB each,
 and the ECO'd top's grid and power checks ran beside them, so the free memory fell to a few
 megabytes. A guard first stopped the frozen top's run, which did not free enough, and we then
-ended it at 05:53, to keep the ECO'd top's run, which the release needs. The frozen top was not
-run again in this session: a whole top run takes about two hours alone, and the release run of
-``voq_top_eco`` came first. Its layout is the one of make-signoff-2 and make-signoff-3 (equal
-DEF), and make-signoff-2's whole run (27 checks passed, placement and DRC open on the 'tool:'
-rows) stands for it.
+ended it at 05:53, to keep the ECO'd top's run, which the release needs. Once the release runs
+had ended, the frozen top ran again alone on the same build, with make's command at -j 14, from
+09:01 to 10:14::
 
-So ``make signoff`` has still not given all four verdicts in one run. A top run with its tools
+  SIGNOFF OPEN voq_top (not signed off): 27 passed; open: placement, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its DRC gave the same 24,854 M4.W.3 markers in about 29 minutes, and ``check-drc-macro-pins``
+then passed on it::
+
+  pass  M4.W.3: 24854 of 24854 markers on M4 pins of 81 kit macros inside the slices, 0 elsewhere
+
+So ``make signoff`` has still not given all four verdicts in one run, though all four were given
+on its build. A top run with its tools
 took 19 to 27 GB at these peaks, and the machine has 47 GB. ``make signoff`` now runs the two
 slices side by side and then the two tops one after the other on 14 cores (commit ``d7eaa02``),
 which should take about an hour more than this run. It has not been run whole since.
@@ -73,7 +82,7 @@ Verdict lines
 The flat timing and scan lines are those of the ECO'd layouts. On the frozen layouts flat timing
 gave setup +34.1 ps at SS and hold +12.1 ps at FF, as before. The M4.W.3 line is the ECO'd top's.
 The last line is the same check on the frozen top, whose run was ended before its DRC, so it fails
-as a check that cannot run must. Make ended at 08:11 after 3 h 34 min with exit status 2, since
+as a check that cannot run must. It passed after the frozen top's second run (above). Make ended at 08:11 after 3 h 34 min with exit status 2, since
 neither top gave SIGNOFF PASS and that check failed.
 
 ``make views`` then built every hand-off view of both ECO'd levels on the same build in 114 s
@@ -93,9 +102,10 @@ with signoff 1.6d::
 
 The DRC read 656 windows in about 95 minutes, beside the release runs below.
 
-The run's ``--record`` wrote the rows of ``voq_slice``, ``voq_slice_eco`` and ``voq_top_eco`` to
-runs/signoff.csv with the values already there, so the file did not change. The rows of ``voq_top``
-stay make-signoff-2's.
+The runs' ``--record`` wrote the rows of all four configurations to runs/signoff.csv with the
+values already there, so the file did not change. The frozen top's second run gave setup +40.5 ps
+at SS, hold +10.2 ps at FF, power 544.3 mW and IR drop 1.35%, as in make-signoff-2, and its mutant
+run kept the two ring node survivors (104 and 107) that ``make formal-mutants`` catches.
 
 Mutants
 -------

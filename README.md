@@ -24,8 +24,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 **Release 1.0 is declared at commit `02ef454`, and it is not signed off.** Both slices, the frozen
-one and the ECO'd one, give SIGNOFF PASS, and every own check passes on both designs (the frozen
-top's DRC marker check on make-signoff-2's report, below). The top cannot give SIGNOFF PASS, frozen or ECO'd, while two of its checks stay open on rows with a 'tool:'
+one and the ECO'd one, give SIGNOFF PASS, and every own check passes on both designs. The top
+cannot give SIGNOFF PASS, frozen or ECO'd, while two of its checks stay open on rows with a 'tool:'
 reason, faults of the sign-off command that the project cannot mend (below). For the same reason
 `signoff run --release`, at which nothing may be open, passes on `voq_slice_eco` and fails on
 `voq_top_eco`. The hand-off and the release go on from this routed database, as the specification
@@ -42,16 +42,15 @@ final DEFs equal those of make-signoff-3 line for line, so the layouts repeat ex
 - `voq_top_eco`: SIGNOFF OPEN, 28 checks passed, among them the frozen check (6 of 6, 0 cells
   changed), levels (the ECO'd slice's PASS on the same GDS), gatesim, LVS and slack. Placement and
   DRC are open on the two 'tool:' rows below.
-- `voq_top`: ended by us 13 minutes in, when the two tops' runs together ran the machine out of
-  memory, to keep the ECO'd top's run. Its layout is the one of make-signoff-2 (equal DEF), whose
-  whole run passed 27 checks with placement and DRC open on the same 'tool:' rows
-  ([runs/make-signoff-2.rst](runs/make-signoff-2.rst)). `make signoff` now runs the two tops one
-  after the other, and has not run whole since that change.
+- `voq_top`: SIGNOFF OPEN, 27 checks passed, placement and DRC open on the same two 'tool:'
+  rows. Make's run was ended by us 13 minutes in, when the two tops' runs together ran the machine
+  out of memory, and it ran again alone on the same build with make's command at 14 threads. `make signoff` now
+  runs the two tops one after the other, and has not run whole since that change.
 - Own checks, on the frozen and on the ECO'd layouts: targets, clock-tree slew at SS, TT and FF,
   scan shift through all 4 slice and 8 top chains, the four-state reset run, flat timing across
   both levels, and the ring node's handshake proofs with their two mutants all pass. `make check-drc-macro-pins` places all 24,854 M4.W.3
-  markers of the ECO'd top on M4 pins of 81 kit macros inside the slices. On the frozen top it
-  fails, because that run was ended before its DRC (it passed in make-signoff-2 on the same layout).
+  markers of each top on M4 pins of 81 kit macros inside the slices (on the frozen top after its
+  second run).
 
 Release runs on make-signoff-4's build ([runs/make-signoff-4.rst](runs/make-signoff-4.rst)):
 
@@ -87,8 +86,8 @@ as a goal.
 
 | Target (specification) | Limit | Measured, frozen | Measured, with the ECO | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +69.4 ps; top +40.5 ps | slice +25.8 ps; top +40.5 ps | sign-off slack, make-signoff-4 (frozen top: make-signoff-2) |
-| Hold at SS and FF, 10 ps | slack >= 0 | slice +10.1 ps, top +10.2 ps (FF) | slice +10.1 ps, top +10.2 ps (FF) | sign-off slack, make-signoff-4 (frozen top: make-signoff-2) |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +69.4 ps; top +40.5 ps | slice +25.8 ps; top +40.5 ps | sign-off slack, make-signoff-4 |
+| Hold at SS and FF, 10 ps | slack >= 0 | slice +10.1 ps, top +10.2 ps (FF) | slice +10.1 ps, top +10.2 ps (FF) | sign-off slack, make-signoff-4 |
 | Flat timing across both levels, extracted parasitics, func and shift | slack >= 0 | setup +34.1 ps at SS; hold +12.1 ps at FF | setup +10.3 ps at SS; hold +5.7 ps at FF | `make flat-timing`, make-signoff-4 |
 | Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | 512 Gb/s | testbench `test=workload`, make-signoff-4 |
 | Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | 13 cycles | testbench `test=workload`, make-signoff-4 |
@@ -101,7 +100,7 @@ as a goal.
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.41%, top 1.35% | slice 0.41%, top 1.35% | sign-off ir (estimates, typical-only SRAM power) |
 | Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps, top 54.3 ps (SS) | slice 58.5 ps, top 54.3 ps (SS) | `make check-clock-slew`, make-signoff-4 |
 | Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 39,618 placed | slice 30,758 synthesized, 41,254 placed | sign-off size, make-signoff-4 |
-| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100% (95% in make-signoff-4, before the new events test); top 100% and 90% (make-signoff-3), 2 control survivors caught by `make formal` | slice 100% and 100% (96.7% and 95% before the new events tests); top 100% and 90%, the same two ring node survivors | sign-off mutants, slices alone on `d7eaa02`, top make-signoff-4 |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100% (95% in make-signoff-4, before the new events test); top 100% and 90%, 2 control survivors caught by `make formal` | slice 100% and 100% (96.7% and 95% before the new events tests); top 100% and 90%, the same two ring node survivors | sign-off mutants, slices alone on `d7eaa02`, top make-signoff-4 |
 | Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches | slice 100% and 100% | sign-off coverage, make-signoff-4 |
 | DRC and LVS | no class beyond a stock block's | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes at both levels | sign-off drc, lvs |
 | Power (workload, TT) | | slice 65.5 mW, top 544.3 mW | slice 65.6 mW, top 545.4 mW | sign-off power (estimates) |
@@ -124,8 +123,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
 
 - the two 'tool:' rows of the top, so neither top configuration gives SIGNOFF PASS and the top's
   release run fails;
-- a whole run of the frozen `voq_top` from one `make signoff` (ended for memory in make-signoff-4;
-  make-signoff-2's run on the same layout stands for it);
+- a whole `make signoff` that gives all four verdicts itself (in make-signoff-4 the frozen top's
+  run was ended for memory and made again alone on the same build);
 - two hand-made mutants of the parity logic survive: one is equivalent by reading (no proof run),
   and one, which makes the drop lane leave its stream on any break and start again a cycle later,
   moves only the drop schedule, which the specification does not fix and no port shows.
