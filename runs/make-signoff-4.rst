@@ -57,8 +57,7 @@ then passed on it::
   pass  M4.W.3: 24854 of 24854 markers on M4 pins of 81 kit macros inside the slices, 0 elsewhere
 
 So ``make signoff`` has still not given all four verdicts in one run, though all four were given
-on its build. A top run with its tools
-took 19 to 27 GB at these peaks, and the machine has 47 GB. ``make signoff`` now runs the two
+on its build. A top run with its tools took 19 to 27 GB at these peaks, and the machine has 47 GB. ``make signoff`` now runs the two
 slices side by side and then the two tops one after the other on 14 cores (commit ``d7eaa02``),
 which should take about an hour more than this run. It has not been run whole since.
 
