@@ -40,16 +40,21 @@ proc ring_clock_trail {slice} {
 # buffer drives the 163 um up the middle channel to the spine on wide wires. The delay buffers below
 # go in behind it, at the spine end of that wire.
 set block [ord::get_db_block]
-foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 set pocket_y Inf
+set pocket_top 0
 set spine_y Inf
 foreach row [$block getRows] {
   set y [[$row getBBox] yMin]
   if {[string match ring_pocket_* [$row getName]]} {
     set pocket_y [expr {min($pocket_y, $y)}]
-  } else {
+    set pocket_top [expr {max($pocket_top, [[$row getBBox] yMax])}]
+  } elseif {![string match ring_channel_* [$row getName]]} {
     set spine_y [expr {min($spine_y, $y)}]
   }
+}
+# The pocket opens for the port buffer, and the channel rows stay closed until fill.
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $pocket_top} { odb::dbBlockage_destroy $blockage }
 }
 set pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -94,9 +99,68 @@ foreach slice $slices {
   puts [format "%s: ring_clk edge trails clk by %.1f to %.1f ps" $slice $least $most]
 }
 puts "ring_clk: $ring_buffers delay buffers ahead of the slice pins"
+
+# Ring output registers
+# The ring ports' budgets count from the mean ring_clk arrival over every ring register, and nearly
+# all of those registers are inside the slices, behind the delay buffers above. The ring_out ports
+# have no hold budget, so a tree that reaches the top's ring output registers well ahead of the
+# slices' registers fails hold at those ports in flat timing, though the top alone, which sees only
+# the slice pins, meets it. Each leaf net that reaches these registers therefore gets a delay buffer
+# a round, until they are clocked no more than 10 ps ahead of the slices' ring registers at either
+# corner. A slice's ring registers are taken at its pin's edge plus the insertion delay of its view.
+proc view_ring_insertion {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("ring_clk")} $text]
+  set body [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
+  if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^",]+)} $body -> delay]} {
+    error "no insertion delay on ring_clk in $lib"
+  }
+  return $delay
+}
+
+proc ring_lead {slices data_pins} {
+  set lead -Inf
+  foreach corner {SS FF} {
+    set insertion [view_ring_insertion $::env(SLICE_LIB_$corner)]
+    set slice_edges [lmap slice $slices { clock_at_pin [get_pins "$slice/ring_in_data\[0\]"] max $corner }]
+    set slice_mean [expr {[tcl::mathop::+ {*}$slice_edges] / [llength $slice_edges] + $insertion}]
+    set top_edge [tcl::mathfunc::min {*}[lmap pin $data_pins { clock_at_pin $pin max $corner }]]
+    set lead [expr {max($lead, $slice_mean - $top_edge)}]
+  }
+  return $lead
+}
+
+set ring_out_cells [get_cells -of_objects [get_fanin -to [get_ports {ring_out_data[*] ring_out_sof}] -startpoints_only -flat]]
+set ring_out_data_pins [lmap cell $ring_out_cells { get_pins [get_full_name $cell]/D }]
+set ring_out_clock_pins [get_pins -of_objects $ring_out_cells -filter is_register_clock]
+set tap_x 0
+set tap_y 0
+foreach pin $ring_out_clock_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  incr tap_x $x
+  incr tap_y $y
+}
+set tap_location [lmap sum [list $tap_x $tap_y] { ord::dbu_to_microns [expr {$sum / [llength $ring_out_clock_pins]}] }]
+set ring_out_buffers {}
+for {set round 0} {$round < 12} {incr round} {
+  set lead [ring_lead $slices $ring_out_data_pins]
+  puts [format "ring output registers: %.1f ps ahead of the slices' ring registers, %d delay buffers" $lead [llength $ring_out_buffers]]
+  if {$lead <= 10.0} break
+  set by_net {}
+  foreach pin $ring_out_clock_pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $by_net {
+    lappend ring_out_buffers [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+      -buffer_name ring_out_clock_delay -net_name ring_out_clock_delay -location $tap_location]
+  }
+  estimate_parasitics -placement
+}
 # Later repair keeps off the port buffer and the delay buffers. They are marked only here, because
 # the resizer inserts no buffer next to a marked cell.
-set_dont_touch [concat $port_buffer $delay_buffers]
+set_dont_touch [concat $port_buffer $delay_buffers $ring_out_buffers]
 
 # Repair
 # Setup is repaired with 50 ps in hand, because the spine wires and the clock tree read slower on

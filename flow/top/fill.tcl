@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 source flow/top/load.tcl
 open_stage 5_4_eco
 
+# The channel rows open only now, for their fill.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+
 # Each threshold flavour has its own implant, so its fillers are needed too. No decap cells go in
 # behind the router, since their metal can break spacing to the wires.
 filler_placement [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

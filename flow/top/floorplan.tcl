@@ -38,10 +38,13 @@ set pocket_low [ord::microns_to_dbu 1.0]
 set pocket_high [ord::microns_to_dbu [expr {$edge_margin - $edge_clearance}]]
 set row_site [[lindex [$block getRows] 0] getSite]
 set pocket_rows {}
+set channel_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $pocket_low && [$box yMax] <= $pocket_high} {
     lappend pocket_rows [list [$box yMin] [$row getOrient]]
+  } elseif {[$box yMax] > $pocket_high && [$box yMin] < $rows_low} {
+    lappend channel_rows [list [$box yMin] [$row getOrient]]
   }
   if {[$box yMin] < $rows_low || [$box yMax] > $rows_high} {
     odb::dbRow_destroy $row
@@ -105,6 +108,20 @@ foreach row $pocket_rows {
 }
 puts [format "ring clock pocket: %d rows, x %.2f to %.2f um" [llength $pocket_rows] [ord::dbu_to_microns $pocket_x] \
   [ord::dbu_to_microns [expr {$pocket_x + $pocket_sites * $site_width}]]]
+
+# Rows up the middle channel
+# Sign-off's placement check numbers the rows from the lowest one and fails where they leave a gap in
+# y, so the pocket's rows go on up the south middle channel to the spine, 0.4 um clear of the slices
+# on either side. They hold only taps and fill and stay closed to placement until the fill stage, so
+# that repair keeps its buffers in the spine and the pocket.
+set channel_x [expr {([ord::microns_to_dbu [expr {$pocket_centre - $channel / 2 + $edge_clearance}]] + $site_width - 1) / $site_width * $site_width}]
+set channel_sites [expr {([ord::microns_to_dbu [expr {$pocket_centre + $channel / 2 - $edge_clearance}]] - $channel_x) / $site_width}]
+foreach row $channel_rows {
+  lassign $row y orient
+  odb::dbRow_create $block ring_channel_[llength [$block getRows]] $row_site $channel_x $y $orient HORIZONTAL $channel_sites $site_width
+}
+puts [format "ring clock channel: %d rows, x %.2f to %.2f um" [llength $channel_rows] [ord::dbu_to_microns $channel_x] \
+  [ord::dbu_to_microns [expr {$channel_x + $channel_sites * $site_width}]]]
 
 # Routing layers
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -11,10 +11,10 @@ set block [ord::get_db_block]
 # towards the chain registers. The band is tall enough for the 586 chain wires from one stage to the
 # next to run straight: M2, M4 and M6 leave about 30 free horizontal tracks a micron, so the chain
 # wants some 20 um. The placer closes a region to every other cell, which keeps 33 um of the spine for
-# the rest of the top (about 20% full). The rows of the ring clock pocket are not spine rows.
+# the rest of the top (about 20% full). The rows of the ring clock pocket and channel are not spine rows.
 set band_rows 64
 set row_bottoms [lsort -integer -unique [lmap row [$block getRows] {
-  if {[string match ring_pocket_* [$row getName]]} continue
+  if {[string match ring_* [$row getName]]} continue
   [$row getBBox] yMin
 }]]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

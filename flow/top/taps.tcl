@@ -1,4 +1,4 @@
-# Well taps and row ends in the spine and the ring clock pocket
+# Well taps and row ends in the spine, the ring clock pocket and the channel rows
 
 source flow/top/load.tcl
 open_stage 2_2_pins
@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x 0 -halo_width_y 0
 
-# The ring clock pocket is closed to placement until its port buffer goes in behind the clock tree.
+# The ring clock pocket is closed to placement until its port buffer goes in behind the clock tree,
+# and the channel rows until fill.
 # The blockages fill the gaps between the pocket's taps, since the placement check fails a fixed
 # cell under a blockage and the placers move cells into a soft one.
 set pocket_cells {}
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
 }
 set pocket_blockages 0
 foreach row [$block getRows] {
-  if {![string match ring_pocket_* [$row getName]]} continue
+  if {![string match ring_pocket_* [$row getName]] && ![string match ring_channel_* [$row getName]]} continue
   set row_box [$row getBBox]
   set taken {}
   foreach box $pocket_cells {
@@ -37,6 +38,6 @@ foreach row [$block getRows] {
     set x [expr {max($x, $high)}]
   }
 }
-puts "ring clock pocket: $pocket_blockages placement blockages between its taps"
+puts "ring clock pocket and channel: $pocket_blockages placement blockages between their taps"
 
 save_stage 2_3_taps
