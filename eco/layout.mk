@@ -115,7 +115,7 @@ $(ECO_SLICE)/finish.md5: $(ECO_SLICE)/10_route_eco.odb flow/slice/finish.tcl $(E
 $(ECO_SLICE)/final/voq_slice.odb: $(ECO_SLICE)/finish.md5
 	$(call eco_run,flow/slice/finish.tcl,finish)
 
-$(ECO_SLICE)/final/voq_slice.gds: $(ECO_SLICE)/final/voq_slice.odb flow/slice/gds.sh flow/common/macro_pins.py
+$(ECO_SLICE)/final/voq_slice.gds: $(ECO_SLICE)/final/voq_slice.odb flow/slice/gds.sh
 	@echo "eco: gds"
 	@flow/slice/gds.sh $(ECO_SLICE) > $(ECO_SLICE)/gds.log 2>&1 || { tail -20 $(ECO_SLICE)/gds.log; exit 1; }
 	@if grep -E '^\[ERROR\]' $(ECO_SLICE)/gds.log; then exit 1; fi

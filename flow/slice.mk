@@ -148,7 +148,7 @@ $(SLICE_DIR)/reports/place.png: $(SLICE_DIR)/6_scan_stitch.odb
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_DIR)/6_scan_stitch.def PICTURE_PNG=$@ openroad -exit -no_init flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
 
 # GDS of the routed slice
-$(SLICE_DIR)/gds.md5: $(SLICE_DIR)/final/voq_slice.odb flow/slice/gds.sh flow/common/macro_pins.py flow/common/kit.tcl flow/common/slice.tcl FORCE
+$(SLICE_DIR)/gds.md5: $(SLICE_DIR)/final/voq_slice.odb flow/slice/gds.sh flow/common/kit.tcl flow/common/slice.tcl FORCE
 	$(slice_stamp)
 
 $(SLICE_DIR)/final/voq_slice.gds: $(SLICE_DIR)/gds.md5

@@ -86,3 +86,6 @@ set route_adjustment 0.25
 set fill_cells [concat {*}[lmap vt $vt_list {
   lmap kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $kind _ASAP7_75t_ $vt }
 }]]
+
+# The macros ship without layout, so the GDS keeps them as empty cells.
+set gds_allow_empty {fake.*}

@@ -14,15 +14,7 @@ read -r -a layouts <<<"$(kit '[lmap vt $vt_list { string cat $platform/gds/asap7
 python3 "$flow_home/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
   --output "$final/voq_slice.lyt" --lef-files "${lefs[@]}" --reference-dir "$final"
 
-# The kit ships its memory macros without a layout. Their cells take the rectangles of their LEF pins,
-# so that the slice's metal on those pins is checked against them wherever the slice is placed. A
-# chip's merge replaces the cells with the memories' own layouts.
-read -r -a macro_lefs <<<"$(kit '$macro_lefs')"
-klayout -zz -r flow/common/macro_pins.py -rd lyt="$platform/KLayout/asap7.lyt" -rd out="$final/macro_pins.gds" \
-  -rd lefs="${macro_lefs[*]}"
-layouts+=("$final/macro_pins.gds")
-
-klayout -zz \
+GDS_ALLOW_EMPTY=$(kit '$gds_allow_empty') klayout -zz \
   -rd design_name=voq_slice -rd in_def="$final/voq_slice.def" -rd in_files="${layouts[*]}" \
   -rd seal_file= -rd out_file="$final/voq_slice.new.gds" -rd tech_file="$final/voq_slice.lyt" -rd layer_map= \
   -r "$flow_home/util/def2stream.py"

@@ -22,7 +22,8 @@ layouts+=("$slice_gds")
 python3 "$flow_home/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
   --output "$final/voq_top.lyt" --lef-files "${lefs[@]}" --reference-dir "$final"
 
-klayout -zz \
+# The slice layout holds the SRAM models as empty cells, which the kit ships without a layout.
+GDS_ALLOW_EMPTY='fake.*' klayout -zz \
   -rd design_name=voq_top -rd in_def="$final/voq_top.def" -rd in_files="${layouts[*]}" \
   -rd seal_file= -rd out_file="$final/voq_top.new.gds" -rd tech_file="$final/voq_top.lyt" -rd layer_map= \
   -r "$flow_home/util/def2stream.py"
