@@ -709,6 +709,16 @@ a write and a read clock pin, and each pin gets a clock buffer of its own.
 so the port drives a buffer in a pocket of rows beside its pin (see the
 floorplan) and that buffer drives the long net on wide wires.
 
+The ring ports' budgets count from the mean ``ring_clk`` arrival over every
+ring register, and nearly all ring registers sit inside the slices. The top
+delays the whole ring tree and then each early slice pin, so that the
+``ring_clk`` edge at a slice never comes before the ``clk`` edge there. The
+top's own ring output registers would then be clocked well ahead of the
+slices' ring registers, and the ``ring_out_*`` ports have no hold budget, so
+these registers get delay buffers of their own until they are within 10 ps
+of the slices' ring registers at SS and FF. The top alone cannot see this
+miss, since it sees only the slice pins. Flat timing does.
+
 Scan
 ====
 
@@ -762,6 +772,9 @@ every slice has its pins on the edge that faces the spine.
    * - ring clock pocket
      - 13 rows in the south margin, 50 um wide under the middle channel,
        for the ``ring_clk`` port buffer
+   * - channel rows
+     - 606 rows up the south middle channel, 9.1 um wide, from the pocket
+       to the spine, with taps and fill only
 
 Slice size
 ----------
@@ -838,7 +851,10 @@ the spine registers, the spine is 50 um tall.
 
 The channels between slices are 10 um wide (12 um at most). They carry no
 slice pins. The middle channel brings ``flt_*`` from the north edge to the
-spine.
+spine, and in the south it carries the ``ring_clk`` trunk. Rows run up the
+south middle channel from the ring clock pocket to the spine, so that the
+top's rows leave no gap in y, which sign-off's placement check cannot read.
+They stay closed to placement until fill and hold only taps and fill cells.
 
 Slice port budget
 =================

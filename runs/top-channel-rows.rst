@@ -1,5 +1,5 @@
-Top: rows up the middle channel (trials, not kept)
-==================================================
+Top: rows up the middle channel
+===============================
 
 Sign-off's placement check stops on the top with an internal error, again with signoff 1.6d::
 
@@ -48,8 +48,66 @@ over every ring register, the slices' included (398 ps at the reference register
 ports are not among the ten worst ring paths. We did not find why the rows move the top's ring tree.
 The sign-off run and DRC were not run on either trial.
 
-The placement row stays open with a 'tool:' reason, and the flow's own ``check_placement`` stands in.
-A next attempt would balance the top's ring output registers against the slices' ring registers.
+The placement row then stayed open with a 'tool:' reason, and the flow's own ``check_placement``
+stood in.
+
+Third attempt, kept (commit 934dc21)
+------------------------------------
+
+C2's rows were applied again on the flow of 88a91a5 with the routed slice of make-signoff-4, and gave
+C2's figures exactly (flat hold -18.7 ps at FF, TNS -105.1 ps). The worst path, at FF::
+
+  263.4  u_ring.ring_out_data[3]$_SDFF_PP0_/CLK   (top ring output register)
+  366.8  ring_out_data[3] (out)                    data arrival
+  397.9  u_slice7/u_ring_node.addr_hold[5]/CLK     reference register of the port budget
+  -18.7  slack (VIOLATED)
+
+On the kept layout of make-signoff-4 the same register was clocked at 338.0 ps. The ring tree that
+the builder makes differs from run to run, and nothing in the flow held the top's ring output
+registers near the slices' ring registers. The ring delay loop of the flow delays the whole ring
+tree and then each early slice pin, which moves the slices' ring registers later and leaves the
+top's where the tree put them, 134 ps earlier here. The top alone sees only the slice pins and met
+hold at those ports.
+
+The fix balances these registers against the slices. After the ring delay loop, each leaf net that
+reaches the ring output registers gets a BUFx4f delay buffer a round, until the registers are clocked
+no more than 10 ps ahead of the slices' ring registers at SS and at FF, each slice's registers taken
+at its pin's edge plus the insertion delay of its view::
+
+  ring output registers: 158.6 ps ahead of the slices' ring registers, 0 delay buffers
+  ...
+  ring output registers: 1.6 ps ahead of the slices' ring registers, 18 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - make-signoff-4 (no channel rows)
+     - C2 again
+     - third attempt
+   * - sign-off placement (--only)
+     - internal error
+     - pass (4 of 4)
+     - rows unchanged from C2
+   * - flat setup at SS, frozen top
+     - +34.1 ps
+     - +45.9 ps
+     - +29.8 ps (``flt_valid`` into the fault decode)
+   * - flat hold at FF, frozen top
+     - +12.1 ps
+     - -18.7 ps
+     - +12.1 ps
+   * - flat setup at SS, hold at FF, ECO'd top
+     - +10.3 ps, +5.7 ps
+     - not built
+     - +10.3 ps, +12.1 ps
+   * - top clock slew, worst at SS
+     - 54.5 ps
+     - 55.6 ps
+     - 55.6 ps
+
+Both changes went into the flow, and the top's placement row left signoff/pending. Their whole
+sign-off runs are in make-signoff-5.
 
 Flat timing check
 -----------------

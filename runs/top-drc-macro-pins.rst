@@ -36,3 +36,32 @@ up by 1 um::
 
 Not checked: whether the real memories that replace the kit macros in a chip would draw these
 pins so that the enclosures merge. That belongs to the chip's merge of their layouts.
+
+Two more attempts (make-signoff-5)
+----------------------------------
+
+A GDS of the four macros' pin rectangles, written from their LEFs, was named as ``gds`` under each
+kit macro in the top's configuration. Sign-off did not merge it into the cells nested in the slice:
+its DRC window 395 still held the 60 lone landings, and the run was stopped.
+
+The slice's GDS merge then read such a GDS itself (commit ac0ca78), so that the ``fakeram_*`` and
+``fakeregfile_*`` cells held their pin rectangles. At the top the M4.W.3 markers went (none in a
+DRC-only run on a trial top, against 24,854), but two other rules failed, and the same two failed on
+both slices in make-signoff-5::
+
+  fail rule/M4.S.2: 86 of 'Min. horizontal spacing between M4 : 40nm' at (95.82, 48.83) in voq_slice ...
+  fail rule/M4.W.5: 64 of 'Min. horizontal width of M4 : 44nm' at (145.96, 18.73) in voq_slice ...
+
+The M4.S.2 marker at (95.82, 48.83) lies on pin ``ren_in`` of the next-pointer register file. In the
+kit's LEF that pin is a 24 nm square at the macro's edge, and the supply strap beside it starts 24 nm
+further in, so the router's wire that ends on the pin stands 24 nm from the strap. With only the
+supply pins drawn, M4.W.5 went and M4.S.2 stayed. The same slice with empty macro cells, whose
+merged M4 in that window is identical shape for shape, passes, and sign-off says why::
+
+  PASS  drc          3 of 3 items passed, 770 s
+        note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64, ...
+
+A macro cell with any layout is no longer a black box to sign-off, so it judges the kit's own pin
+geometry. The change was reverted (commit 8c08a2e), the row is back in signoff/pending with all
+three attempts, and ``check-drc-macro-pins`` stands in again. Not tried: drawing only parts of the
+straps, which would be a geometry that the macro does not have.
