@@ -851,7 +851,10 @@ the spine registers, the spine is 50 um tall.
 
 The channels between slices are 10 um wide (12 um at most). They carry no
 slice pins. The middle channel brings ``flt_*`` from the north edge to the
-spine, and in the south it carries the ``ring_clk`` trunk. Rows run up the
+spine, 168 um of wire that only the sender's cell drives, so these nets are
+routed at three times the minimum spacing to keep their slew at the input
+buffers under the 320 ps limit at SS. In the south the channel carries the
+``ring_clk`` trunk. Rows run up the
 south middle channel from the ring clock pocket to the spine, so that the
 top's rows leave no gap in y, which sign-off's placement check cannot read.
 They stay closed to placement until fill and hold only taps and fill cells.

@@ -22,6 +22,17 @@ foreach corner {SS FF} {
 }
 load_parasitics
 
+# Fault sideband port nets
+# The flt_* pins stand on the north edge, and each of their nets runs 168 um down the middle channel
+# to its input buffer at the top of the spine, driven only by the sender's cell. The slew at that
+# buffer is mostly the driver against the wire's capacitance, and on M7 at the default spacing the
+# slowest reached 321.7 ps at SS in sign-off, over the buffer's limit of 320 ps. Triple spacing takes
+# most of the coupling off these nets. Wider wires made it worse, since they add capacitance.
+create_ndr -name fault_port -spacing {M5:M7 0.096}
+foreach net [get_nets -of_objects [get_ports flt_*]] {
+  assign_ndr -ndr fault_port -net [get_full_name $net]
+}
+
 # Global route
 # The spine is routed on M2 to M7 and M8/M9 carry power alone. Without -allow_congestion the router
 # stops when an edge is short of tracks, so detailed routing never starts on a congested layout.
