@@ -444,28 +444,29 @@ section Sender obligations.
 Known limits
 ============
 
-The design is not signed off, and these limits stand (each is a row of
+The design is not signed off, and these limits stand (the rows of
 signoff/pending, and the README says what is open):
 
-* Sign-off's placement legality check stops with an internal error on the
-  top, whose rows leave a gap between the ring clock pocket in the south
-  margin and the spine. The flow's own ``check_placement`` passes. Rows up
-  the middle channel would close the gap, but two trials broke flat hold on
-  the top's ring outputs and were not kept.
 * Sign-off's DRC of the top draws no pins for the kit's macros inside the
   slices, so each via landing on their M4 supply pins breaks M4.W.3 there
   (24,854 markers in runs make-signoff-2, make-signoff-3 and
-  make-signoff-4). The slice's own run, with the pins drawn, is clean. Every marker lies on such a pin
-  (``make check-drc-macro-pins``). The chip's merge, with the memories' real
-  layouts, must check these landings again.
+  make-signoff-4). The slice's own run, with the pins drawn, is clean.
+  Every marker lies on such a pin (``make check-drc-macro-pins``). The
+  chip's merge, with the memories' real layouts, must check these landings
+  again.
+* The figures in these notes are those of release 1.0 (runs make-signoff-2
+  to make-signoff-4). The flow has since added rows up the south middle
+  channel, a delay tap on the top's ring output registers and a wider
+  spacing for the ``flt_*`` nets, which change the top's layout and its
+  ``ring_clk`` insertion delays. That layout has been checked only in parts
+  (run make-signoff-5), and the views that ``make views`` now builds are not
+  those of release 1.0.
 * The kit's SRAM and register-file views are typical only. Timing through
   them carries a 10% derate, and the dequeue loop's slack, the power and the
   IR drop are estimates.
-* The parity ECO meets its flow targets on the slice (run E2), but its
-  sign-off configurations have not passed a whole run: its bench reached
-  inside the design, which sign-off refuses, and the top with the ECO'd
-  slice has been built only as a trial. The views under ``build/handoff``
-  are therefore not signed off.
+* The parity ECO'd slice gives SIGNOFF PASS (run make-signoff-4), and the
+  ECO'd top is open only on the M4.W.3 row above and, at release 1.0, on
+  the placement row that the channel rows have since closed.
 * ``STREAMS`` is 48, so 48 of the 64 local stream numbers name a stream. A
   cell of an unknown stream is dropped and sets status bit 1, as the
   interface states.

@@ -462,3 +462,43 @@ standard-cell area without macros and taps.
      - M4.W.3 only (tool), 24,854
      - 
      - make-signoff-4.rst (SIGNOFF FAIL: 29 pass, placement and DRC fail on the 'tool:' rows)
+   * - C3, rows up the middle channel with the ring output registers' delay tap (trial on W7's slice)
+     - top
+     - GDS, flat timing, own checks
+     - +29.8 (flat)
+     - 0
+     - +12.1 (flat, FF)
+     - 
+     - 
+     - 
+     - top-channel-rows.rst (sign-off placement passes; flat hold at FF -18.7 ps without the tap, +12.1 ps with it; ECO'd top flat +10.3 ps and +12.1 ps)
+   * - G1, kit macro pin rectangles for the top's DRC: named in the top's configuration, then drawn into the slice's GDS
+     - both
+     - DRC-only runs
+     - 
+     - 
+     - 
+     - 
+     - slice M4.S.2 86, M4.W.5 64; top M4.S.2 970, M4.W.5 64, M4.W.3 0
+     - 
+     - top-drc-macro-pins.rst (the first not merged into the nested cells; the second takes the macros out of sign-off's black boxes; reverted)
+   * - W8, make-signoff-5 (clean clone of 037ec9c), channel rows, ring output tap and macro pin rectangles
+     - both
+     - GDS, whole sign-off of voq_slice, voq_slice_eco and voq_top
+     - +14.3 top (sign-off)
+     - 0
+     - +8.2 top (FF, sign-off)
+     - 
+     - slices M4.S.2 86 and 104, M4.W.5 64; top M4.S.2 970, M4.W.5 64
+     - 
+     - make-signoff-5.rst (all three SIGNOFF FAIL; top placement passes; top electrical 1 pin at 321.7 ps; ended by us before the ECO'd top)
+   * - T10, trial of 4094432 (fault port nets at triple spacing) on W8's slice
+     - top
+     - GDS, sign-off by parts, own checks
+     - +30.7 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 
+     - not run
+     - 
+     - make-signoff-5.rst (frozen and ECO'd top: placement, electrical and slack pass, worst slew 258.3 ps; flat +36.5 and +12.2 ps frozen, +10.3 and +12.2 ps ECO'd; own checks pass)

@@ -24,54 +24,48 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 **Release 1.0 is declared at commit `02ef454`, and it is not signed off.** Both slices, the frozen
-one and the ECO'd one, give SIGNOFF PASS, and every own check passes on both designs. The top
-cannot give SIGNOFF PASS, frozen or ECO'd, while two of its checks stay open on rows with a 'tool:'
-reason, faults of the sign-off command that the project cannot mend (below). For the same reason
-`signoff run --release`, at which nothing may be open, passes on `voq_slice_eco` and fails on
-`voq_top_eco`. The hand-off and the release go on from this routed database, as the specification
-allows for a fault of the command.
+one and the ECO'd one, give SIGNOFF PASS there, and every own check passes on both designs. The top,
+frozen or ECO'd, gave SIGNOFF OPEN on two rows with a 'tool:' reason (below), so
+`signoff run --release` passes on `voq_slice_eco` and fails on `voq_top_eco`. The hand-off and the
+release go on from that routed database, as the specification allows for a fault of the command.
 
-The figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-`02ef454` with an empty build folder ([runs/make-signoff-4.rst](runs/make-signoff-4.rst)). Its four
-final DEFs equal those of make-signoff-3 line for line, so the layouts repeat exactly.
+The figures of release 1.0 come from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit `02ef454` with an empty build folder ([runs/make-signoff-4.rst](runs/make-signoff-4.rst)):
 
 - `voq_slice`: **SIGNOFF PASS** (28 checks).
 - `voq_slice_eco`: **SIGNOFF PASS** (29 checks), among them the frozen check (outline, ports, pins,
   pin order and placement kept, 6 of 6) and the goal of fewer than 3% of instances changed (550 of
   43,226, 1.27%).
-- `voq_top_eco`: SIGNOFF OPEN, 28 checks passed, among them the frozen check (6 of 6, 0 cells
-  changed), levels (the ECO'd slice's PASS on the same GDS), gatesim, LVS and slack. Placement and
-  DRC are open on the two 'tool:' rows below.
-- `voq_top`: SIGNOFF OPEN, 27 checks passed, placement and DRC open on the same two 'tool:'
-  rows. Make's run was ended by us 13 minutes in, when the two tops' runs together ran the machine
-  out of memory, and it ran again alone on the same build with make's command at 14 threads. `make signoff` now
-  runs the two tops one after the other, and has not run whole since that change.
-- Own checks, on the frozen and on the ECO'd layouts: targets, clock-tree slew at SS, TT and FF,
-  scan shift through all 4 slice and 8 top chains, the four-state reset run, flat timing across
-  both levels, and the ring node's handshake proofs with their two mutants all pass. `make check-drc-macro-pins` places all 24,854 M4.W.3
-  markers of each top on M4 pins of 81 kit macros inside the slices (on the frozen top after its
-  second run).
+- `voq_top_eco`: SIGNOFF OPEN, 28 checks passed, among them the frozen check, levels, gatesim, LVS
+  and slack. Placement and DRC were open on the two 'tool:' rows.
+- `voq_top`: SIGNOFF OPEN, 27 checks passed, the same two rows open (run again alone on the same
+  build after make's run was ended for memory).
+- Own checks on the frozen and on the ECO'd layouts all pass, and `make check-drc-macro-pins` places
+  all 24,854 M4.W.3 markers of each top on M4 pins of 81 kit macros inside the slices.
+- Release runs: `voq_slice_eco` **SIGNOFF PASS** (30 checks); `voq_top_eco` SIGNOFF FAIL, 29 passed,
+  failing only on the two 'tool:' rows.
 
-Release runs on make-signoff-4's build ([runs/make-signoff-4.rst](runs/make-signoff-4.rst)):
+Since release 1.0 the flow has changed the top's layout, and that layout has not had a whole
+sign-off run ([runs/make-signoff-5.rst](runs/make-signoff-5.rst)):
 
-- `voq_slice_eco`: **SIGNOFF PASS** (30 checks, its record check included).
-- `voq_top_eco`: SIGNOFF FAIL, 29 checks passed, its record check included. Placement and DRC fail
-  on the two 'tool:' rows, which a release does not allow to stay open, and nothing else fails.
-
-Commits after `02ef454` change only the testbench (three better tests for mutant survivors), the
-order of the runs in `make signoff`, and documents. The RTL, constraints, flow and layouts of the
-release are those of `02ef454`.
-
-The two 'tool:' rows of the top, in [signoff/pending](signoff/pending):
-
-- placement: sign-off's legality check stops with an internal error, because the top's rows leave
-  a gap between the ring clock pocket and the spine. The flow's own check_placement passes. Two
-  trials with rows up the middle channel passed the check but broke flat hold on the top's ring
-  outputs ([runs/top-channel-rows.rst](runs/top-channel-rows.rst)).
-- DRC: M4.W.3 markers (24,854 on each top, in make-signoff-2, make-signoff-3 and make-signoff-4),
-  all on the M4 supply pins of the kit's macros inside the slices, which the top's run does not
-  draw (the slice's own run draws them and is clean). Our own `make check-drc-macro-pins` places
-  every marker on such a pin ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
+- Placement row closed. Sign-off's legality check stopped on the gap in y between the ring clock
+  pocket and the spine. Rows now run up the south middle channel, closed to placement until fill,
+  and a delay tap holds the top's ring output registers within 10 ps of the slices' ring registers,
+  without which flat hold failed on `ring_out_*` (-18.7 ps at FF)
+  ([runs/top-channel-rows.rst](runs/top-channel-rows.rst)). The frozen top's whole run in
+  make-signoff-5 passed placement (4 of 4) and grid (7 of 7).
+- The same run failed the top's electrical check on one pin (`flt_stream[2]`, 321.7 ps against 320 ps
+  at SS), because the router had taken the fault sideband's 168 um port nets to M7. They are now
+  routed at triple spacing (commit `4094432`). On a trial of that commit, sign-off's placement (4 of
+  4), electrical (13 of 13, worst slew 258.3 ps) and slack (42 of 42, setup +30.7 ps at SS, hold
+  +6.8 ps at FF) pass on the frozen top, and flat timing and our own checks pass.
+- M4.W.3 row still open, after three attempts. Drawing the kit macros' pins into the slice's GDS
+  removed the M4.W.3 markers but took the macros out of sign-off's black boxes, so it judged the
+  kit's own 24 nm between a signal pin and its supply strap (M4.S.2) and failed both slices; the
+  change was reverted ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
+- make-signoff-5 itself (commit `037ec9c`, with those pin rectangles) gave SIGNOFF FAIL on both
+  slices (DRC only) and on the frozen top (DRC, electrical and levels), and was ended by us before the
+  ECO'd top.
 
 The parity ECO's before-and-after table for both levels is
 [runs/parity-eco-compare.rst](runs/parity-eco-compare.rst), written by `make eco-compare` from
@@ -82,7 +76,7 @@ Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in 114 s
 
 RTL freeze is declared at commit `7735340`: `rtl/` has not changed since. The frozen outline is
 200 x 162.8 um for the slice and 840 x 385.6 um for the top, and both levels' locked limits hold it
-as a goal.
+as a goal. The table holds release 1.0's figures, from make-signoff-4 on commit `02ef454`.
 
 | Target (specification) | Limit | Measured, frozen | Measured, with the ECO | Run |
 | --- | --- | --- | --- | --- |
@@ -109,22 +103,17 @@ as a goal.
 the slice's Liberty views, and the SRAM views are typical-only with a 10% derate, so those figures
 are estimates. Flat timing reads the real netlists and parasitics of both levels.
 
-Closed in this pass: a fourth `make signoff` on a clean clone, whose layouts repeat make-signoff-3's
-exactly and whose ECO'd slice and top runs repeat its verdicts and figures; the release runs of both
-ECO configurations to their verdicts, and release 1.0 declared as not signed off; better tests for
-the two sign-off survivors that remained on the slices (the ring node's register strobe stuck at 1,
-now caught by a status read right after a clear, and the drop lane's pick exclusion on any one
-stream, now caught by a FLUSH in the pick phase of every stream), after which sign-off's mutant
-check leaves no survivor on either slice; five new cases in the ECO's parity
-run, after which 42 of 44 hand-made mutants of the parity logic fail; `make signoff` runs the two
-tops one after the other, so that their runs fit in memory.
+Closed in this pass: the top's placement row, by rows up the south middle channel and a delay tap
+that holds the top's ring output registers to the slices' ring registers (sign-off's placement check
+passed in the frozen top's whole run of make-signoff-5); the electrical miss that those routes
+brought, by triple spacing on the fault sideband's port nets (passed by parts on a trial).
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- the two 'tool:' rows of the top, so neither top configuration gives SIGNOFF PASS and the top's
-  release run fails;
-- a whole `make signoff` that gives all four verdicts itself (in make-signoff-4 the frozen top's
-  run was ended for memory and made again alone on the same build);
+- the M4.W.3 row of the top ('tool:'), after three attempts, so neither top configuration can give
+  SIGNOFF PASS and the top's release run fails;
+- a whole `make signoff` of commit `4094432` or later: the current layouts of the top have been
+  checked by parts only, and no `make signoff` has yet given all four verdicts by itself;
 - two hand-made mutants of the parity logic survive: one is equivalent by reading (no proof run),
   and one, which makes the drop lane leave its stream on any break and start again a cycle later,
   moves only the drop schedule, which the specification does not fix and no port shows.
