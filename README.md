@@ -118,14 +118,15 @@ Open, each in [signoff/pending](signoff/pending) or below:
   and one, which makes the drop lane leave its stream on any break and start again a cycle later,
   moves only the drop schedule, which the specification does not fix and no port shows.
 
-CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 19.9 minutes in a clean-clone trial of
-`d7eaa02`, at the lowest priority beside two release runs, and in 805 s on the landing of `02ef454`.
+CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 20.5 minutes in a clean-clone trial of
+`4094432`, beside three sign-off and check runs of the trial layouts, and in 923 s on the last
+landing.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 19.9 minutes in the last clean-clone trial (of `d7eaa02`, beside two sign-off runs), most of it the mutants |
+| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 20.5 minutes in the last clean-clone trial (of `4094432`, beside three other runs), most of it the mutants |
 | `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; the slices side by side, then the tops one after the other) and our own checks on both designs, including the placement of the top's M4.W.3 markers and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes |
 | `make views` | the hand-off views of both levels of the ECO'd design (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC), gathered under `build/handoff/voq_slice` and `build/handoff/voq_top`; the frozen top's views stay under `build/top/views` |
 | `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
