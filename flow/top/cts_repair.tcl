@@ -120,16 +120,16 @@ proc view_ring_insertion {lib} {
   return $delay
 }
 
-proc ring_lead {slices data_pins} {
-  set lead -Inf
+proc ring_ahead {slices data_pins} {
+  set ahead -Inf
   foreach corner {SS FF} {
     set insertion [view_ring_insertion $::env(SLICE_LIB_$corner)]
     set slice_edges [lmap slice $slices { clock_at_pin [get_pins "$slice/ring_in_data\[0\]"] max $corner }]
     set slice_mean [expr {[tcl::mathop::+ {*}$slice_edges] / [llength $slice_edges] + $insertion}]
     set top_edge [tcl::mathfunc::min {*}[lmap pin $data_pins { clock_at_pin $pin max $corner }]]
-    set lead [expr {max($lead, $slice_mean - $top_edge)}]
+    set ahead [expr {max($ahead, $slice_mean - $top_edge)}]
   }
-  return $lead
+  return $ahead
 }
 
 set ring_out_cells [get_cells -of_objects [get_fanin -to [get_ports {ring_out_data[*] ring_out_sof}] -startpoints_only -flat]]
@@ -145,9 +145,9 @@ foreach pin $ring_out_clock_pins {
 set tap_location [lmap sum [list $tap_x $tap_y] { ord::dbu_to_microns [expr {$sum / [llength $ring_out_clock_pins]}] }]
 set ring_out_buffers {}
 for {set round 0} {$round < 12} {incr round} {
-  set lead [ring_lead $slices $ring_out_data_pins]
-  puts [format "ring output registers: %.1f ps ahead of the slices' ring registers, %d delay buffers" $lead [llength $ring_out_buffers]]
-  if {$lead <= 10.0} break
+  set ahead [ring_ahead $slices $ring_out_data_pins]
+  puts [format "ring output registers: %.1f ps ahead of the slices' ring registers, %d delay buffers" $ahead [llength $ring_out_buffers]]
+  if {$ahead <= 10.0} break
   set by_net {}
   foreach pin $ring_out_clock_pins {
     dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
