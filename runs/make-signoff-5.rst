@@ -111,5 +111,7 @@ make-signoff-4's), and checked by parts, not by whole runs:
      - not run
      - all pass; worst top clock slew 54.8 ps at SS
 
-Not run on 4094432: the whole sign-off of any configuration, the top's DRC, and the release runs.
+Not run on 4094432: the whole sign-off of any configuration and the release runs. A DRC-only run of
+the frozen top was started at 15:22 and stopped by us for the landing at 16:00, with 140 of its 656
+windows read, so the top's DRC on these layouts has not been judged.
 The next step is one ``make signoff`` of this commit from a clean checkout, with nothing beside it.
