@@ -58,7 +58,9 @@ sign-off run ([runs/make-signoff-5.rst](runs/make-signoff-5.rst)):
   at SS), because the router had taken the fault sideband's 168 um port nets to M7. They are now
   routed at triple spacing (commit `4094432`). On a trial of that commit, sign-off's placement (4 of
   4), electrical (13 of 13, worst slew 258.3 ps) and slack (42 of 42, setup +30.7 ps at SS, hold
-  +6.8 ps at FF) pass on the frozen top, and flat timing and our own checks pass.
+  +6.8 ps at FF) pass on the frozen top and on the ECO'd top, whose frozen check passes too, and flat
+  timing and our own checks pass. The top's DRC has not been judged on these layouts (a DRC-only run
+  was stopped at 140 of 656 windows).
 - M4.W.3 row still open, after three attempts. Drawing the kit macros' pins into the slice's GDS
   removed the M4.W.3 markers but took the macros out of sign-off's black boxes, so it judged the
   kit's own 24 nm between a signal pin and its supply strap (M4.S.2) and failed both slices; the
