@@ -52,7 +52,7 @@ layouts:
 ECO_CHECKS := CHECKS_DIR=$(BUILD)/own_checks_eco CHECK_SLICE_FINAL=$(BUILD)/eco/slice/final \
   CHECK_SLICE_VIEWS=$(BUILD)/eco/slice/views CHECK_TOP_FINAL=$(BUILD)/eco/top/final \
   SLICE_CHAINS=$(BUILD)/eco/slice/reports/scan_chains.txt TOP_CHAINS=$(BUILD)/eco/top/reports/scan_chains.txt \
-  FOUR_STATE_LIST=$(BUILD)/eco/four_state.f DRC_MACRO_PINS_REPORT=$(SIGNOFF_OUT)/voq_top_eco/drc/violations.txt
+  FOUR_STATE_LIST=$(BUILD)/eco/four_state.f
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_OUT)
@@ -65,8 +65,8 @@ signoff: layouts
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(SIGNOFF_OUT)/$$level.txt; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(NEXT_MAKE) -k own-checks check-drc-macro-pins formal formal-mutants || status=1; \
-	$(NEXT_MAKE) -k own-checks check-drc-macro-pins $(ECO_CHECKS) || status=1; \
+	$(NEXT_MAKE) -k own-checks formal formal-mutants || status=1; \
+	$(NEXT_MAKE) -k own-checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # Before-and-after table of the parity ECO from the last make signoff, for runs/ (RUN names the run)

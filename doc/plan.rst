@@ -931,7 +931,13 @@ The slice grid is M1 rails with M5 and M6 straps. M2 followpins, joined to
 the M1 rails every 0.54 um, halve the rails' resistance, and the M5 straps
 stand 5.4 um apart with an extra pair inside every row end at a macro. The
 M5 straps cross the macros to reach their M4 supply pins, with a denser
-macro grid over the register files and SRAMs. The slice's supply pins are
+macro grid over the register files and SRAMs. Each V4 landing on a macro's
+0.096 um M4 supply pin is made 0.072 um tall, three minimum widths,
+centred in the pin, so that it is clean both inside the pin and alone: a
+DRC run that does not draw the black-box macros' pins, as the run of the
+level above does, sees the landings alone, and an M4 shape whose vertical
+width is an even multiple of the minimum breaks M4.W.3. An SRAM landing
+then holds one full-width cut instead of two. The slice's supply pins are
 its M6 straps, 10.8 um apart. The top grid adds M7, M8 and M9 straps over
 the whole die and joins each slice at its M6 straps through M7 straps
 10.88 um apart and a band of eight M7 straps over the middle of the slice.

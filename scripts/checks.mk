@@ -94,17 +94,3 @@ flat-timing:
 	    || { echo "FAIL  flat $$mode $$corner did not finish"; failed=1; }; \
 	  grep -q '^pass' $(FLAT_DIR)/summary_$${mode}_$$corner.txt 2>/dev/null || failed=1; \
 	done; done; exit $$failed
-
-# The top's DRC run draws no pins for the kit's macros inside the hardened slices, so each V4
-# landing on their M4 supply pins stands alone there and breaks M4.W.3. The slice's own run draws
-# the pins and finds no such marker. Every M4.W.3 marker of the top must lie on one of those pins.
-DRC_MACRO_PINS_RULE := M4.W.3
-DRC_MACRO_PINS_REPORT ?= $(BUILD)/signoff_full/voq_top/drc/violations.txt
-KIT_MACRO_LEFS = $$(tclsh <<<'source flow/common/kit.tcl; puts $$macro_lefs')
-
-.PHONY: check-drc-macro-pins
-check-drc-macro-pins:
-	$(call checks_need,$(DRC_MACRO_PINS_REPORT) $(CHECK_TOP_FINAL)/voq_top.def $(CHECK_SLICE_FINAL)/voq_slice.def)
-	@set -o pipefail; python3 scripts/drc_macro_pins.py --violations $(DRC_MACRO_PINS_REPORT) --rule $(DRC_MACRO_PINS_RULE) \
-	  --top-def $(CHECK_TOP_FINAL)/voq_top.def --slice-def $(CHECK_SLICE_FINAL)/voq_slice.def \
-	  --lef $(KIT_MACRO_LEFS) | tee $(CHECKS_DIR)/drc_macro_pins.txt

@@ -76,6 +76,67 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
+# Landings on the macros' supply pins
+# The kit's memories are black boxes whose M4 supply pins are 0.096 um tall, and pdngen makes
+# every V4 landing on them as tall. Inside the pin that is clean. A DRC run that does not draw the
+# black boxes' pins, as a run on the level above the slice does, sees each landing alone, and an
+# M4 shape whose vertical width is an even multiple of the 0.024 um minimum breaks M4.W.3. Each
+# landing is therefore made 0.072 um tall, three minimum widths, centred in the pin, so that it is
+# clean alone and inside the pin. Its cuts keep 0.024 um of M4 above and below (V4.M4.EN.1 asks
+# 0.011 um): the register files' row of five cuts stays, and the SRAMs' two full-width cuts become
+# one centred cut. Cut columns and the M5 shapes stay as pdngen made them.
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set v4 [$tech findLayer V4]
+set landing_half [expr { round(0.036 * $dbu) }]
+set cut_half [expr { round(0.012 * $dbu) }]
+set pin_height [expr { round(0.096 * $dbu) }]
+
+proc landing_via { via } {
+  global block m4 v4 landing_half cut_half
+  set name "[$via getName]_m4_72"
+  set new [$block findVia $name]
+  if { $new ne "NULL" } { return $new }
+  set new [odb::dbVia_create $block $name]
+  set columns {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if { $layer eq $m4 } {
+      odb::dbBox_create $new $layer [$box xMin] -$landing_half [$box xMax] $landing_half
+    } elseif { $layer eq $v4 } {
+      lappend columns [list [$box xMin] [$box xMax]]
+    } else {
+      odb::dbBox_create $new $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach column [lsort -unique $columns] {
+    odb::dbBox_create $new $v4 [lindex $column 0] -$cut_half [lindex $column 1] $cut_half
+  }
+  return $new
+}
+
+set landings 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] || [$box getBlockVia] eq "NULL" } continue
+      set via [$box getBlockVia]
+      set tall 0
+      foreach shape [$via getBoxes] {
+        if { [$shape getTechLayer] eq $m4 && [$shape yMax] - [$shape yMin] == $pin_height } { set tall 1 }
+      }
+      if { !$tall } continue
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      odb::dbSBox_create $swire [landing_via $via] $x $y [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr landings
+    }
+  }
+}
+if { $landings == 0 } { error "no macro supply landing found to reshape" }
+puts "macro supply landings reshaped to 0.072 um: $landings"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
