@@ -33,32 +33,32 @@ voq_slice_eco,timed_endpoints,40796
 voq_slice_eco,wire_length_um,397715
 voq_top,bench_egress_gbps,512
 voq_top,bench_idle_latency_cycles,13
-voq_top,cell_area_um2,6464.8
+voq_top,cell_area_um2,6527.22
 voq_top,core_area_um2,181660
 voq_top,die_area_um2,323904
 voq_top,excepted_endpoints,564
 voq_top,exceptions,16
-voq_top,hold_slack_ns,0.010215
+voq_top,hold_slack_ns,0.006848
 voq_top,max_delays_ns,16
 voq_top,period_ns,1
-voq_top,power_mw,544.292
-voq_top,setup_slack_ns,0.040537
+voq_top,power_mw,545.1
+voq_top,setup_slack_ns,0.030728
 voq_top,synth_cells,22428
 voq_top,timed_endpoints,51534
-voq_top,wire_length_um,1.37231e+06
+voq_top,wire_length_um,1.39104e+06
 voq_top_eco,bench_egress_gbps,512
 voq_top_eco,bench_idle_latency_cycles,13
 voq_top_eco,bench_parity_egress_gbps,512
-voq_top_eco,cell_area_um2,6464.8
+voq_top_eco,cell_area_um2,6527.22
 voq_top_eco,core_area_um2,181660
 voq_top_eco,die_area_um2,323904
 voq_top_eco,excepted_endpoints,564
 voq_top_eco,exceptions,16
-voq_top_eco,hold_slack_ns,0.010215
+voq_top_eco,hold_slack_ns,0.006848
 voq_top_eco,max_delays_ns,16
 voq_top_eco,period_ns,1
-voq_top_eco,power_mw,545.421
-voq_top_eco,setup_slack_ns,0.040537
+voq_top_eco,power_mw,546.23
+voq_top_eco,setup_slack_ns,0.030728
 voq_top_eco,synth_cells,22428
 voq_top_eco,timed_endpoints,51534
-voq_top_eco,wire_length_um,1.37231e+06
+voq_top_eco,wire_length_um,1.39104e+06
