@@ -104,9 +104,12 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-final: $(TOP_BUILD)/6_1_fill.odb
 
-# GDS of the whole top, once the slice has its own
+# GDS of the whole top, once the slice has its own. The merge writes a new date into the file each
+# time, so it runs only when the final DEF, the slice's GDS or LEF, or the script change.
 SLICE_GDS ?= $(BUILD)/slice/final/voq_slice.gds
-top-gds: $(TOP_BUILD)/6_1_fill.odb
+$(eval $(call top_key,gds,flow/top/gds.sh flow/common/kit.tcl $(SLICE_LEF) $(SLICE_GDS) $(TOP_BUILD)/final/voq_top.def,$(TOP_BUILD)/6_1_fill.odb))
+top-gds: $(TOP_BUILD)/final/voq_top.gds
+$(TOP_BUILD)/final/voq_top.gds: $(TOP_BUILD)/keys/gds.key | $(TOP_BUILD)/logs
 	set -o pipefail; flow/top/gds.sh $(TOP_BUILD) $(SLICE_GDS) 2>&1 | tee $(TOP_BUILD)/logs/gds.log
 
 # Flat timing across both levels, one session for each corner and mode. Parasitics come in by
