@@ -60,7 +60,11 @@ Signal pins are 0.5 um deep on the die edge, on M4 and M6 on the west and
 east edges and on M5 on the north and south edges. The table gives each
 port's span along its edge (y on the west and east edges, x on the north and
 south edges). It is written by ``scripts/pin_table.py`` from the final DEF of
-the top in run make-signoff-2.
+the ECO'd top in run make-signoff-7. The pin placer follows the top's placement,
+so against the first declaration of release 1.0 (run make-signoff-4) the
+rows up the middle channel moved pins by up to 12.8 um along their edge
+(``in_valid``), and four single-bit pins changed between M4 and M6
+(``clk``, ``crd_valid``, ``out_ready``, ``out_valid``).
 
 .. list-table::
    :header-rows: 1
@@ -76,121 +80,121 @@ the top in run make-signoff-2.
      - 1
      - input
      - west
-     - M6
-     - 192.720
-     - 192.720
+     - M4
+     - 192.780
+     - 192.780
    * - ``crd_ret_stream``
      - 9
      - input
      - west
      - M4, M6
-     - 192.464
-     - 192.976
+     - 191.760
+     - 192.012
    * - ``crd_ret_valid``
      - 1
      - input
      - west
      - M4
-     - 192.444
-     - 192.444
+     - 192.060
+     - 192.060
    * - ``crd_stream``
      - 9
      - output
      - west
      - M4, M6
-     - 175.068
-     - 183.120
+     - 174.828
+     - 182.940
    * - ``crd_valid``
      - 1
      - output
      - west
-     - M4
-     - 182.412
-     - 182.412
+     - M6
+     - 181.968
+     - 181.968
    * - ``flt_event``
      - 2
      - input
      - north
      - M5
-     - 415.980
-     - 416.028
+     - 416.076
+     - 416.124
    * - ``flt_stream``
      - 9
      - input
      - north
      - M5
-     - 415.644
-     - 416.172
+     - 415.740
+     - 416.220
    * - ``flt_valid``
      - 1
      - input
      - north
      - M5
-     - 416.220
-     - 416.220
+     - 415.692
+     - 415.692
    * - ``in_data``
      - 512
      - input
      - west
      - M4, M6
-     - 168.784
-     - 216.780
+     - 168.976
+     - 216.492
    * - ``in_desc``
      - 64
      - input
      - west
      - M4, M6
-     - 191.724
-     - 216.828
+     - 193.020
+     - 216.636
    * - ``in_stream``
      - 9
      - input
      - west
      - M4, M6
-     - 195.984
-     - 216.732
+     - 189.276
+     - 216.336
    * - ``in_valid``
      - 1
      - input
      - west
      - M4
-     - 201.516
-     - 201.516
+     - 188.748
+     - 188.748
    * - ``out_data``
      - 512
      - output
      - east
      - M4, M6
-     - 171.660
-     - 215.004
+     - 171.984
+     - 215.248
    * - ``out_desc``
      - 64
      - output
      - east
      - M4, M6
-     - 173.148
-     - 214.572
+     - 173.340
+     - 215.184
    * - ``out_ready``
      - 1
      - input
      - east
-     - M6
-     - 182.864
-     - 182.864
+     - M4
+     - 184.140
+     - 184.140
    * - ``out_stream``
      - 9
      - output
      - east
      - M4, M6
-     - 172.908
-     - 209.100
+     - 179.292
+     - 212.988
    * - ``out_valid``
      - 1
      - output
      - east
-     - M6
-     - 183.248
-     - 183.248
+     - M4
+     - 183.612
+     - 183.612
    * - ``ring_clk``
      - 1
      - input
@@ -231,15 +235,15 @@ the top in run make-signoff-2.
      - input
      - south
      - M5
-     - 421.212
-     - 421.212
+     - 421.884
+     - 421.884
    * - ``rst_n``
      - 1
      - input
      - west
      - M4
-     - 186.636
-     - 186.636
+     - 186.492
+     - 186.492
    * - ``scan_en``
      - 1
      - input
@@ -266,8 +270,8 @@ the top in run make-signoff-2.
      - input
      - south
      - M5
-     - 421.836
-     - 421.836
+     - 422.652
+     - 422.652
 
 The eight ``scan_in`` and ``scan_out`` pins are spread along the south edge
 (x = 205.5 to 634.5 um). The ingress and credit pins lie on the west edge
@@ -299,11 +303,11 @@ grid of the 3% limit.
    * - static IR drop, workload, worst rail
      - 0.41%
      - 1.35% (the slices drawn as their own current)
-     - make-signoff-3, sign-off ir of the ECO'd design
+     - make-signoff-7, sign-off ir of the ECO'd design
    * - power, workload at TT
      - 65.6 mW
-     - 545.4 mW, the eight slices included
-     - make-signoff-3, sign-off power of the ECO'd design
+     - 546.2 mW, the eight slices included
+     - make-signoff-7, sign-off power of the ECO'd design
 
 Power and drop are estimates, because the kit's macro views are typical only
 and their power is only what Liberty states.
@@ -327,8 +331,9 @@ Clocks and insertion delays
 The insertion delay is the clock's latency from the block's pin to the clock
 pins of registers and macros, both levels together, with 5% OCV (the earliest
 pin with the early derate, the latest with the late one). The figures come
-from the flat timing of the routed layouts of run make-signoff-2, in the
-functional mode, reported by ``make flat-timing``.
+from the flat timing of the routed layouts of run make-signoff-7, in the
+functional mode, reported by ``make flat-timing`` (SS and FF in the run, TT
+by the same target with ``FLAT_CORNERS=TT`` on its build).
 
 .. list-table::
    :header-rows: 1
@@ -339,23 +344,24 @@ functional mode, reported by ``make flat-timing``.
      - ``ring_clk`` earliest (ps)
      - ``ring_clk`` latest (ps)
    * - SS
-     - 626.5
-     - 823.7
-     - 521.2
-     - 718.0
+     - 620.9
+     - 826.8
+     - 442.2
+     - 733.0
    * - TT
-     - 476.3
-     - 627.1
-     - 385.1
-     - 524.7
+     - 475.5
+     - 632.1
+     - 327.0
+     - 537.1
    * - FF
-     - 390.2
-     - 514.8
-     - 308.4
-     - 416.5
+     - 389.9
+     - 520.7
+     - 261.8
+     - 427.0
 
-The ECO'd layouts of run make-signoff-3 give the same SS and FF figures within
-0.1 ps. Their TT figures were not measured.
+These are the frozen design's figures. The ECO'd layouts of the same run
+give the same SS and FF figures within 0.1 ps; their TT figures were not
+measured.
 
 The earliest ``clk`` pin is a payload macro's clock pin inside a slice and the
 latest an output FIFO register at the east edge. For ``ring_clk`` the earliest
@@ -366,7 +372,9 @@ The port budgets below count from the mean arrival at the block's port
 registers, so the chip's launching and capturing registers must see the
 clock edge that the block's registers see: the chip's tree must reach them
 later by the block's insertion delay. Sign-off's figures for that mean
-arrival at the top are 735.8 ps at SS, 557.9 ps at TT and 456.3 ps at FF for ``clk``, and 613.3 ps, 453.7 ps and 363.8 ps for ``ring_clk`` (run make-signoff-2).
+arrival at the top are 738.6 ps at SS, 560.2 ps at TT and 458.7 ps at FF for
+``clk``, and 572.5 ps, 421.9 ps and 335.9 ps for ``ring_clk`` (run
+make-signoff-7, the frozen and the ECO'd top alike).
 
 Resets
 ======
@@ -444,29 +452,21 @@ section Sender obligations.
 Known limits
 ============
 
-The design is not signed off, and these limits stand (the rows of
-signoff/pending, and the README says what is open):
+Each level gives SIGNOFF PASS, frozen and with the parity ECO, in one
+``make signoff`` on a clean checkout (run make-signoff-7), and these limits
+stand:
 
-* Sign-off's DRC of the top draws no pins for the kit's macros inside the
-  slices, so each via landing on their M4 supply pins breaks M4.W.3 there
-  (24,854 markers in runs make-signoff-2, make-signoff-3 and
-  make-signoff-4). The slice's own run, with the pins drawn, is clean.
-  Every marker lies on such a pin (``make check-drc-macro-pins``). The
-  chip's merge, with the memories' real layouts, must check these landings
-  again.
-* The figures in these notes are those of release 1.0 (runs make-signoff-2
-  to make-signoff-4). The flow has since added rows up the south middle
-  channel, a delay tap on the top's ring output registers and a wider
-  spacing for the ``flt_*`` nets, which change the top's layout and its
-  ``ring_clk`` insertion delays. That layout has been checked only in parts
-  (run make-signoff-5), and the views that ``make views`` now builds are not
-  those of release 1.0.
 * The kit's SRAM and register-file views are typical only. Timing through
   them carries a 10% derate, and the dequeue loop's slack, the power and the
   IR drop are estimates.
-* The parity ECO'd slice gives SIGNOFF PASS (run make-signoff-4), and the
-  ECO'd top is open only on the M4.W.3 row above and, at release 1.0, on
-  the placement row that the channel rows have since closed.
+* The kit's macros are empty cells in the GDS. Each V4 landing of the slice
+  grid on their M4 supply pins is 0.072 um tall and centred in the kit LEF's
+  0.096 um pin, so that it is clean with the pin and without it. The chip's
+  merge, with the memories' real layouts, must check these landings against
+  the real pins.
+* Sign-off's DRC reads a sample of each layout's windows: 656 of 3,276 at
+  the top and 68 of 340 in a slice (run make-signoff-7). The rest of the die
+  was not read by it, and is left to the chip's DRC.
 * ``STREAMS`` is 48, so 48 of the 64 local stream numbers name a stream. A
   cell of an unknown stream is dropped and sets status bit 1, as the
   interface states.

@@ -502,3 +502,23 @@ standard-cell area without macros and taps.
      - not run
      - 
      - make-signoff-5.rst (frozen and ECO'd top: placement, electrical and slack pass, worst slew 258.3 ps; flat +36.5 and +12.2 ps frozen, +10.3 and +12.2 ps ECO'd; own checks pass)
+   * - D1, macro supply landings 0.072 um tall (trial clone of fbed81c's change)
+     - both
+     - GDS; whole sign-off of voq_slice up to DRC, DRC-only top run stopped at 48 windows
+     - +69.4 slice (sign-off)
+     - 0
+     - 
+     - 
+     - slice 0 beyond stock (3 of 3)
+     - 
+     - top-drc-macro-pins.rst (fourth attempt; slice grid, LVS, slack, power, IR and DRC pass; the top's windows read held no marker in make-signoff-4 either)
+   * - W9, make-signoff-7 (clean clone of fbed81c), landings 0.072 um tall
+     - both
+     - GDS, whole sign-off of all four configurations, own checks
+     - +30.7 top, +69.4 slice, +25.8 ECO'd slice (sign-off)
+     - 0
+     - +6.8 top, +10.1 slice (FF, sign-off)
+     - 
+     - 0 beyond stock at both levels; M4.W.3 0 (24,854 before)
+     - 
+     - make-signoff-7.rst (all four SIGNOFF PASS; own checks pass; flat +36.5 and +12.2 ps frozen, +10.3 and +12.2 ps ECO'd; 4 h 4 min)

@@ -1,5 +1,5 @@
-Top: M4.W.3 on the kit macros' pins inside the slices
-=====================================================
+Top: M4.W.3 on the kit macros' pins inside the slices (closed)
+==============================================================
 
 The whole run of 4569731 (make-signoff-1.rst) found 24,854 markers of one rule at the top that no
 stock block of the kit breaks::
@@ -65,3 +65,33 @@ A macro cell with any layout is no longer a black box to sign-off, so it judges 
 geometry. The change was reverted (commit 8c08a2e), the row is back in signoff/pending with all
 three attempts, and ``check-drc-macro-pins`` stands in again. Not tried: drawing only parts of the
 straps, which would be a geometry that the macro does not have.
+
+Fourth attempt: landings that are clean alone (commit ``fbed81c``)
+-----------------------------------------------------------------
+
+The three attempts above tried to give the top's DRC the pins that it does not draw. The fourth
+changes the landings instead, so that they need no pin. ``pdngen`` made every V4 landing on a
+macro's M4 supply pin as tall as the pin, 0.096 um, which is four minimum widths of 0.024 um, and
+M4.W.3 forbids an even multiple. The slice's power grid script now replaces each of the 16,992
+landings of a slice, after ``pdngen``, by one 0.072 um tall (three minimum widths), centred in the
+pin, with 0.024 um of M4 above and below its cuts (V4.M4.EN.1 asks 0.011 um). The register files'
+landings keep their row of five cuts; the SRAM landings, whose two full-width cuts do not fit in
+0.072 um, keep one. Inside the pin nothing changes, since the pin covers the landing either way. The
+M5 shapes and the straps are as before, and ``check_power_grid`` finds both nets connected. The
+slice's static drop stayed at 0.41%.
+
+make-signoff-7 (a clean clone of ``fbed81c``, runs/make-signoff-7.rst) judged it::
+
+  PASS  drc          3 of 3 items passed, 4357 s
+        note: the deck ran on 656 of the die's 3276 windows; --seed draws others
+        note: 827877 markers lie in 18 rules that stock blocks break too, and are not judged
+  SIGNOFF PASS voq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+None of the 656 windows holds an M4.W.3 marker. make-signoff-4's run, on 656 windows as well, found
+24,854, all in windows numbered 393 and above. Both slices' runs passed DRC as well (with the pins drawn). The
+row left signoff/pending with the change, and ``check-drc-macro-pins``, which stood in for it and
+needs markers to place, left ``make signoff``.
+
+Not checked: sign-off's DRC reads a sample of the top's windows (656 of 3,276) on each run, and the
+other windows were not drawn with another ``--seed``. The real memories that replace the kit macros
+in a chip must still be merged and checked with these landings.
