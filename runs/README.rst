@@ -522,3 +522,23 @@ standard-cell area without macros and taps.
      - 0 beyond stock at both levels; M4.W.3 0 (24,854 before)
      - 
      - make-signoff-7.rst (all four SIGNOFF PASS; own checks pass; flat +36.5 and +12.2 ps frozen, +10.3 and +12.2 ps ECO'd; 4 h 4 min)
+   * - L4, release run of voq_slice_eco on W9's build (ab3396d)
+     - slice (ECO)
+     - whole sign-off with the release bars
+     - +25.8 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-7.rst (SIGNOFF PASS, 30 checks; record passes)
+   * - L5, release run of voq_top_eco on W9's build (ab3396d)
+     - top (ECO)
+     - whole sign-off with the release bars
+     - +30.7 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-7.rst (SIGNOFF PASS, 31 checks; record and levels pass)

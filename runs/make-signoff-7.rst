@@ -153,3 +153,16 @@ On the same build, after make had ended: ``make flat-timing FLAT_CORNERS=TT FLAT
 its stage was a phony target, so the frozen top's GDS in this build no longer has the bytes that
 sign-off read (the ECO'd top's GDS, which the hand-off takes, was not touched). Commit ``2809ce8``
 gives that stage a content key.
+
+Release runs
+------------
+
+Commit ``ab3396d`` (``fbed81c`` with this run's figures in runs/signoff.csv) was checked out in the
+same clone, and ``signoff run --release`` ran on both ECO configurations on this build, from 20:43,
+beside the own checks and, from 21:34, a CI trial at lower priority::
+
+  SIGNOFF PASS voq_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS voq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` compared the figures with runs/signoff.csv and passed (19 of 19 and 18 of 18 items). The
+slice's run ended at 21:31 and the top's at 22:18. Release 1.0 is declared at ``ab3396d``.

@@ -11,7 +11,7 @@ specification's Parity ECO section.
 
 ![routed top with the parity ECO: eight slices around the spine](doc/figures/voq_top.png)
 
-The routed top with the ECO'd slices (840 x 385.6 um) of commit `02ef454` (run make-signoff-4),
+The routed top with the ECO'd slices (840 x 385.6 um) of commit `fbed81c` (run make-signoff-7),
 with its eight slices outlined and named, drawn from its GDS by `make pictures` (metal layers
 dimmed; the SRAM macros have no layout in the kit). The slice picture,
 [doc/figures/voq_slice.png](doc/figures/voq_slice.png), outlines and names its 13 macros.
@@ -23,113 +23,104 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.0 is declared at commit `02ef454`, and it is not signed off.** Both slices, the frozen
-one and the ECO'd one, give SIGNOFF PASS there, and every own check passes on both designs. The top,
-frozen or ECO'd, gave SIGNOFF OPEN on two rows with a 'tool:' reason (below), so
-`signoff run --release` passes on `voq_slice_eco` and fails on `voq_top_eco`. The hand-off and the
-release go on from that routed database, as the specification allows for a fault of the command.
-
-The figures of release 1.0 come from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit `02ef454` with an empty build folder ([runs/make-signoff-4.rst](runs/make-signoff-4.rst)):
+**Signed off.** One `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `fbed81c`, with
+an empty build folder, gave SIGNOFF PASS for all four configurations, and every own check passed
+(run make-signoff-7, [runs/make-signoff-7.rst](runs/make-signoff-7.rst), 17:11 to 21:15 UTC):
 
 - `voq_slice`: **SIGNOFF PASS** (28 checks).
 - `voq_slice_eco`: **SIGNOFF PASS** (29 checks), among them the frozen check (outline, ports, pins,
   pin order and placement kept, 6 of 6) and the goal of fewer than 3% of instances changed (550 of
   43,226, 1.27%).
-- `voq_top_eco`: SIGNOFF OPEN, 28 checks passed, among them the frozen check, levels, gatesim, LVS
-  and slack. Placement and DRC were open on the two 'tool:' rows.
-- `voq_top`: SIGNOFF OPEN, 27 checks passed, the same two rows open (run again alone on the same
-  build after make's run was ended for memory).
-- Own checks on the frozen and on the ECO'd layouts all pass, and `make check-drc-macro-pins` places
-  all 24,854 M4.W.3 markers of each top on M4 pins of 81 kit macros inside the slices.
-- Release runs: `voq_slice_eco` **SIGNOFF PASS** (30 checks); `voq_top_eco` SIGNOFF FAIL, 29 passed,
-  failing only on the two 'tool:' rows.
+- `voq_top`: **SIGNOFF PASS** (29 checks), with DRC, levels, placement and LVS.
+- `voq_top_eco`: **SIGNOFF PASS** (30 checks), with the frozen check (6 of 6) and levels.
+- Own checks on the frozen and on the ECO'd layouts (targets, clock-tree slew at every corner and
+  mode, scan shift, four-state reset, flat timing) and the ring node's handshake proofs and their
+  mutants: all pass.
 
-Since release 1.0 the flow has changed the top's layout, and that layout has not had a whole
-sign-off run ([runs/make-signoff-5.rst](runs/make-signoff-5.rst)):
+**Release 1.0 is declared at commit `ab3396d`**, which is `fbed81c` with make-signoff-7's figures
+in runs/signoff.csv. `signoff run --release` ran on both ECO configurations of that commit, on
+make-signoff-7's build:
 
-- Placement row closed. Sign-off's legality check stopped on the gap in y between the ring clock
-  pocket and the spine. Rows now run up the south middle channel, closed to placement until fill,
-  and a delay tap holds the top's ring output registers within 10 ps of the slices' ring registers,
-  without which flat hold failed on `ring_out_*` (-18.7 ps at FF)
-  ([runs/top-channel-rows.rst](runs/top-channel-rows.rst)). The frozen top's whole run in
-  make-signoff-5 passed placement (4 of 4) and grid (7 of 7).
-- The same run failed the top's electrical check on one pin (`flt_stream[2]`, 321.7 ps against 320 ps
-  at SS), because the router had taken the fault sideband's 168 um port nets to M7. They are now
-  routed at triple spacing (commit `4094432`). On a trial of that commit, sign-off's placement (4 of
-  4), electrical (13 of 13, worst slew 258.3 ps) and slack (42 of 42, setup +30.7 ps at SS, hold
-  +6.8 ps at FF) pass on the frozen top and on the ECO'd top, whose frozen check passes too, and flat
-  timing and our own checks pass. The top's DRC has not been judged on these layouts (a DRC-only run
-  was stopped at 140 of 656 windows).
-- M4.W.3 row still open, after three attempts. Drawing the kit macros' pins into the slice's GDS
-  removed the M4.W.3 markers but took the macros out of sign-off's black boxes, so it judged the
-  kit's own 24 nm between a signal pin and its supply strap (M4.S.2) and failed both slices; the
-  change was reverted ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
-- make-signoff-5 itself (commit `037ec9c`, with those pin rectangles) gave SIGNOFF FAIL on both
-  slices (DRC only) and on the frozen top (DRC, electrical and levels), and was ended by us before the
-  ECO'd top.
+- `voq_slice_eco`: **SIGNOFF PASS** (30 checks, `record` among them).
+- `voq_top_eco`: **SIGNOFF PASS** (31 checks, `record` and `levels` among them).
+
+The earlier declaration of release 1.0 at commit `02ef454` (make-signoff-4), which was not signed
+off, is withdrawn; its figures stay in [runs/make-signoff-4.rst](runs/make-signoff-4.rst).
+
+Closed in this pass:
+
+- The top's M4.W.3 row, at the fourth attempt. The V4 landings on the kit macros' M4 supply pins
+  are now 0.072 um tall instead of the pin's 0.096 um, so they are clean alone, where the top's DRC
+  draws no pins for the black boxes nested in the slice, as well as inside the pin. The top's DRC
+  found no M4.W.3 marker (24,854 before), and the row and its stand-in check are gone
+  ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
+- The whole `make signoff` as one command on a clean checkout, with all four verdicts and the own
+  checks, for the first time.
+- The layouts of the channel rows, the ring output tap and the fault port spacing, which had been
+  checked only by parts, passed in whole runs.
+
+Open:
+
+- Two hand-made mutants of the parity logic survive: one is equivalent by reading (no proof run),
+  and one, which makes the drop lane leave its stream on any break and start again a cycle later,
+  moves only the drop schedule, which the specification does not fix and no port shows.
+- Sign-off's DRC reads a sample of each layout's windows (656 of 3,276 at the top, 68 of 340 in a
+  slice); the other windows were not read.
+- The kit's SRAM and register-file views are typical only, so timing through them, power and IR
+  drop are estimates, as sign-off notes.
+- After `fbed81c`, only records, documents and one make rule changed. The rule (`2809ce8`) gives
+  the frozen top's GDS stage a content key, since `make views` and `make pictures` had merged that
+  GDS again after sign-off read it. It was run twice on make-signoff-7's build (one merge, then
+  none), but no whole `make signoff` has run on it.
+
+signoff/pending holds no row.
 
 The parity ECO's before-and-after table for both levels is
 [runs/parity-eco-compare.rst](runs/parity-eco-compare.rst), written by `make eco-compare` from
-make-signoff-3 (its frozen top column from make-signoff-2), whose layouts and figures make-signoff-4
-repeated. The ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
-`make views` built every hand-off view of both ECO'd levels on make-signoff-4's build (GDS, LEF,
-Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in 114 s.
+make-signoff-7. The ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
+`make views` built every hand-off view of both ECO'd levels on make-signoff-7's build (GDS, LEF,
+Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in about two minutes, under
+`build/handoff`.
 
 RTL freeze is declared at commit `7735340`: `rtl/` has not changed since. The frozen outline is
 200 x 162.8 um for the slice and 840 x 385.6 um for the top, and both levels' locked limits hold it
-as a goal. The table holds release 1.0's figures, from make-signoff-4 on commit `02ef454`.
+as a goal. The table's figures come from make-signoff-7 on commit `fbed81c`.
 
 | Target (specification) | Limit | Measured, frozen | Measured, with the ECO | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +69.4 ps; top +40.5 ps | slice +25.8 ps; top +40.5 ps | sign-off slack, make-signoff-4 |
-| Hold at SS and FF, 10 ps | slack >= 0 | slice +10.1 ps, top +10.2 ps (FF) | slice +10.1 ps, top +10.2 ps (FF) | sign-off slack, make-signoff-4 |
-| Flat timing across both levels, extracted parasitics, func and shift | slack >= 0 | setup +34.1 ps at SS; hold +12.1 ps at FF | setup +10.3 ps at SS; hold +5.7 ps at FF | `make flat-timing`, make-signoff-4 |
-| Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | 512 Gb/s | testbench `test=workload`, make-signoff-4 |
-| Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | 13 cycles | testbench `test=workload`, make-signoff-4 |
-| Dequeue loop slack kept for the parity ECO | >= 150 ps | 363.0 ps | 360.8 ps | routed slice, SS, E2 (make-signoff-3 changed the same 550 instances) |
-| Parity ECO, instances changed | < 3% | | 1.27% (545 added, 5 removed); top 0 | `make eco-count` and sign-off goals, make-signoff-4 |
-| Slice starting utilization | 56% | 56.5% at the floorplan, 61.5% routed | 61.7% routed | `make check-targets`, make-signoff-4 |
-| Channels between slices | <= 12 um | 10 um | 10 um | `make check-targets`, make-signoff-4 |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | slice +69.4 ps; top +30.7 ps | slice +25.8 ps; top +30.7 ps | sign-off slack, make-signoff-7 |
+| Hold at SS and FF, 10 ps | slack >= 0 | slice +10.1 ps, top +6.8 ps (FF) | slice +10.1 ps, top +6.8 ps (FF) | sign-off slack, make-signoff-7 |
+| Flat timing across both levels, extracted parasitics, func and shift | slack >= 0 | setup +36.5 ps at SS; hold +12.2 ps at FF | setup +10.3 ps at SS; hold +12.2 ps at FF | `make flat-timing`, make-signoff-7 |
+| Egress throughput, every slice backlogged | >= 504 Gb/s | 512 Gb/s | 512 Gb/s | testbench `test=workload`, make-signoff-7 |
+| Idle latency, empty unfaulted stream | <= 16 cycles | 13 cycles | 13 cycles | testbench `test=workload`, make-signoff-7 |
+| Dequeue loop slack kept for the parity ECO | >= 150 ps | 363.0 ps | 360.8 ps | routed slice, SS, E2; the slice's cells and signal nets are the same in make-signoff-7 |
+| Parity ECO, instances changed | < 3% | | 1.27% (545 added, 5 removed); top 0 | `make eco-count` and sign-off goals, make-signoff-7 |
+| Slice starting utilization | 56% | 56.5% at the floorplan, 61.5% routed | 61.7% routed | `make check-targets`, make-signoff-7 |
+| Channels between slices | <= 12 um | 10 um | 10 um | `make check-targets`, make-signoff-7 |
 | Layers | slice to M6, top to M7, M8 and M9 power only | slice M6, top M7 for signals | the same | `make check-targets`, sign-off routing |
-| SLVT share of cells | <= 35% per level | slice 4.0%, top 20.8% | slice 4.3%, top 20.8% | `make check-targets`, make-signoff-4 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.41%, top 1.35% | slice 0.41%, top 1.35% | sign-off ir (estimates, typical-only SRAM power) |
-| Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps, top 54.3 ps (SS) | slice 58.5 ps, top 54.3 ps (SS) | `make check-clock-slew`, make-signoff-4 |
-| Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 39,618 placed | slice 30,758 synthesized, 41,254 placed | sign-off size, make-signoff-4 |
-| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100% (95% in make-signoff-4, before the new events test); top 100% and 90%, 2 control survivors caught by `make formal` | slice 100% and 100% (96.7% and 95% before the new events tests); top 100% and 90%, the same two ring node survivors | sign-off mutants, slices alone on `d7eaa02`, top make-signoff-4 |
-| Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches | slice 100% and 100% | sign-off coverage, make-signoff-4 |
-| DRC and LVS | no class beyond a stock block's | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes | slice 0 beyond the stock classes; top M4.W.3 only (open, 'tool:'); LVS passes at both levels | sign-off drc, lvs |
-| Power (workload, TT) | | slice 65.5 mW, top 544.3 mW | slice 65.6 mW, top 545.4 mW | sign-off power (estimates) |
+| SLVT share of cells | <= 35% per level | slice 4.0%, top 22.2% | slice 4.3%, top 22.2% | `make check-targets`, make-signoff-7 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.41%, top 1.35% | slice 0.41%, top 1.35% | sign-off ir, make-signoff-7 (estimates, typical-only SRAM power) |
+| Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps, top 54.8 ps (SS) | slice 58.5 ps, top 54.8 ps (SS) | `make check-clock-slew`, make-signoff-7 |
+| Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 41,006 placed | slice 30,758 synthesized, 41,254 placed | sign-off size, make-signoff-7 |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100%; top 100% and 90%, 2 control survivors caught by `make formal` | slice 100% and 100%; top 100% and 90%, the same two ring node survivors | sign-off mutants, make-signoff-7 |
+| Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches | slice 100% and 100% | sign-off coverage, make-signoff-7 |
+| DRC and LVS | no class beyond a stock block's | 0 beyond the stock classes at both levels; LVS passes | 0 beyond the stock classes at both levels; LVS passes | sign-off drc (sampled windows) and lvs, make-signoff-7 |
+| Power (workload, TT) | | slice 65.5 mW, top 545.1 mW | slice 65.6 mW, top 546.2 mW | sign-off power, make-signoff-7 (estimates) |
 
 `STREAMS` is 48, the allowed value nearest 25,000 cells per slice. Slice timing at the top rests on
 the slice's Liberty views, and the SRAM views are typical-only with a 10% derate, so those figures
 are estimates. Flat timing reads the real netlists and parasitics of both levels.
 
-Closed in this pass: the top's placement row, by rows up the south middle channel and a delay tap
-that holds the top's ring output registers to the slices' ring registers (sign-off's placement check
-passed in the frozen top's whole run of make-signoff-5); the electrical miss that those routes
-brought, by triple spacing on the fault sideband's port nets (passed by parts on a trial).
-
-Open, each in [signoff/pending](signoff/pending) or below:
-
-- the M4.W.3 row of the top ('tool:'), after three attempts, so neither top configuration can give
-  SIGNOFF PASS and the top's release run fails;
-- a whole `make signoff` of commit `4094432` or later: the current layouts of the top have been
-  checked by parts only, and no `make signoff` has yet given all four verdicts by itself;
-- two hand-made mutants of the parity logic survive: one is equivalent by reading (no proof run),
-  and one, which makes the drop lane leave its stream on any break and start again a cycle later,
-  moves only the drop schedule, which the specification does not fix and no port shows.
-
-CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 20.5 minutes in a clean-clone trial of
-`4094432`, beside three sign-off and check runs of the trial layouts, and in 923 s on the last
+CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 17.2 minutes in a clean-clone trial of
+`344cdcc`, at lower priority beside the release run of `voq_top_eco`, and in 970 s on the last
 landing.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 20.5 minutes in the last clean-clone trial (of `4094432`, beside three other runs), most of it the mutants |
-| `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; the slices side by side, then the tops one after the other) and our own checks on both designs, including the placement of the top's M4.W.3 markers and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes |
+| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 17.2 minutes in the last clean-clone trial (of `344cdcc`, beside a sign-off run), most of it the mutants |
+| `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; the slices side by side, then the tops one after the other) and our own checks on both designs and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes; 4 hours 4 minutes in make-signoff-7 |
 | `make views` | the hand-off views of both levels of the ECO'd design (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC), gathered under `build/handoff/voq_slice` and `build/handoff/voq_top`; the frozen top's views stay under `build/top/views` |
 | `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
 | `make slice` | slice synthesis, floorplan, placement with scan, views, equivalence, floorplan check |
