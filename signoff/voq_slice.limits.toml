@@ -1,7 +1,7 @@
 # Laxfield-VOQ queue slice, from the requirements
 kind = "block"
 kit = "asap7"
-cells = 50000                  # ceiling: twice the 25,000-cell estimate
+cells = 25000                  # the requirement's estimate; sign-off allows 1.5 times it
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% per rail; the top grid takes 2%

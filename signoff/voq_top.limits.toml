@@ -1,7 +1,7 @@
 # Laxfield-VOQ top level, from the requirements
 kind = "block"
 kit = "asap7"
-cells = 32000                  # ceiling: twice the 16,000-cell estimate of the top's own logic
+cells = 16000                  # the requirement's estimate of the top's own logic; sign-off allows 1.5 times it
 
 [limits]
 ir_drop_pct = 2.0              # the top grid's share of the 3% per rail; the slice takes 1%
