@@ -324,7 +324,8 @@ Clocks and insertion delays
    * - ``clk``
      - 1.0 GHz, the same clock as the sender and the write engine
    * - ``ring_clk``
-     - 200 MHz, any phase, asynchronous to ``clk``
+     - 200 MHz, any period from 4 to 6 ns, any phase, asynchronous to
+       ``clk``; the constraints time it at 5.0 ns
    * - ``test_mode``, ``scan_en``
      - 0 in functional mode, 1 in scan shift with both clocks at 100 MHz
 
@@ -393,12 +394,20 @@ Resets
 Both resets are asserted asynchronously and released through two-flop
 synchronizers inside the block, so they need no timing at the chip level.
 They may be asserted at any time, together or alone and in any order, and
-no order of release is required. While ``rst_n`` is low and for two cycles
-after it rises, the block ignores ``in_valid`` and ``crd_ret_valid`` and
-drives ``out_valid`` and ``crd_valid`` low. The sender must be out of reset
-before the block's first credit, 64 cycles after ``rst_n`` rises. The
-lengths and the behaviour in each case are in the Laxfield-VOQ
-specification, section Resets.
+no order of release is required. The windows that follow hold for any phase
+of the release and for the port delays that the constraints allow (1 ns for
+``rst_n``, 5 ns for ``ring_rst_n``). From the first ``clk`` edge after
+``rst_n`` falls, the block drives ``out_valid`` and ``crd_valid`` low, and
+while ``rst_n`` is low and for up to four cycles after it rises, it ignores
+``in_valid``, ``crd_ret_valid`` and ``flt_valid``. A ring access to a slice
+is accepted from a frame whose byte 0 reaches its node at the fourth
+``ring_clk`` edge after ``rst_n`` rises. The first frame after a ring reset
+starts in the fifth ``ring_clk`` cycle after ``ring_rst_n`` rises or later,
+and ``ring_out_data`` and ``ring_out_sof`` are 0 from the first ``ring_clk``
+edge after ``ring_rst_n`` falls until up to four cycles after it rises. The
+sender must be out of reset before the block's first credit, which comes no
+earlier than 64 cycles after ``rst_n`` rises. The lengths and the behaviour
+in each case are in the Laxfield-VOQ specification, section Resets.
 
 Port budgets
 ============
@@ -443,7 +452,8 @@ Neighbours
 
 The sender (receive DMA pipeline) must send a cell only with a credit,
 return every credit above 4 of a stream that has no cell waiting, and leave
-reset before the block's first credit, 64 cycles after ``rst_n`` rises. The
+reset before the block's first credit, no earlier than 64 cycles after
+``rst_n`` rises. The
 write engine must take every cell the block offers, including up to 21 cells
 of a stream that arrive after a FAULT or FLUSH of that stream, without
 waiting for a RESUME. The full rules are in the Laxfield-VOQ interface,
@@ -470,3 +480,8 @@ stand:
 * ``STREAMS`` is 48, so 48 of the 64 local stream numbers name a stream. A
   cell of an unknown stream is dropped and sets status bit 1, as the
   interface states.
+* Faulted streams keep their cells and their lent credits until a RESUME or
+  FLUSH. Streams that fault at the cap can hold a slice's whole pool; a
+  healthy stream of that slice then runs on its reserve of 4, at about 0.36
+  cells per cycle, while the other slices keep line rate (specification,
+  section Faults and flush).

@@ -135,7 +135,8 @@ Ports
      - 1
      -
      - south
-     - ring clock, 5.0 ns, asynchronous to ``clk``
+     - ring clock, 5.0 ns (any period from 4 to 6 ns), asynchronous to
+       ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -206,10 +207,10 @@ cell it sends and every credit it returns. It may send a cell only while
 that counter is above zero, and it may use a credit in the cycle after it
 sees it on ``crd_valid``.
 
-The block sends at most one credit per cycle. The first credits appear
-``ADVERTISE_DELAY`` = 64 cycles after the block leaves reset, and give every
-stream its reserve of 4. After that a stream gets one credit back for each
-of its cells that leaves the queue, and, while it sends, extra credits lent
+The block sends at most one credit per cycle. The first credits appear no
+earlier than ``ADVERTISE_DELAY`` = 64 cycles after ``rst_n`` rises, and give
+every stream its reserve of 4. After that a stream gets one credit back for
+each of its cells that leaves the queue, and, while it sends, extra credits lent
 from its slice's pool up to an allocation of 32 (the rules are the
 specification's, section Credits).
 
@@ -276,20 +277,27 @@ Hop count ``k`` (0 to 7) addresses slice ``k``. Each byte reaches
 ``ring_out_data`` 10 ``ring_clk`` cycles after it is sampled at
 ``ring_in_data`` (an input register, eight slices and an output register),
 with the hop count lowered by 8. A frame with hop count 8 to 15 addresses no
-slice.
+slice and keeps the ack and rvalid bits as sent.
 
 Software uses the ring as follows.
 
 * A write or read is accepted only if ack comes back as 1. A frame with
   ack 0 did nothing and must be sent again.
 * A slice refuses an access while an earlier access to it is still in
-  progress, while its ``clk`` domain is in reset and until its ring node has
-  seen ``rst_n`` high for two ``ring_clk`` edges.
+  progress, while ``rst_n`` is low and until its ring node has seen
+  ``rst_n`` high for two ``ring_clk`` edges: a frame whose byte 0 reaches the
+  node at the fourth ``ring_clk`` edge after ``rst_n`` rises or later is
+  accepted.
+* An access is in progress until its handshake is back at rest, about 6
+  ``ring_clk`` cycles after its byte 3 at 5:1, so the frame that carries a
+  read's data can itself be refused (ack 0) and must then be sent again.
 * A read's data comes back in a later frame: the first frame of any command
   addressed to that slice after the read completes carries the data in byte 3
   with rvalid = 1, once. Software sends collect frames (or its next access)
   to the slice until rvalid is 1. A frame that arrives before the read
   completes has rvalid = 0 and byte 3 unchanged.
+* A read accepted before ``rst_n`` falls may return its data, from before or
+  after the reset, or none, so software reads again after a ``rst_n``.
 * A frame cut short by a new ``ring_in_sof`` before its byte 3 is an
   accepted access that is dropped (ack was 1 but nothing happens), so
   software must send whole frames.
@@ -344,10 +352,10 @@ bytes on the ring.
    * - 1
      - unknown stream
      - a cell, credit return or event names a local stream >= ``STREAMS``
-       (ignored, a cell is dropped)
+       (ignored, a cell is dropped), and no other bit
    * - 2
      - reserved event
-     - ``flt_event`` = 3 (ignored)
+     - ``flt_event`` = 3, whatever the stream (ignored)
    * - 3
      - parity
      - a next-pointer entry that the dequeue loop uses fails parity, and
@@ -407,7 +415,7 @@ applied there.
        leaves flush drops in progress running. A FLUSH while drops are
        pending drops the whole queue as it stands then.
    * - event for a stream with cells already dequeued
-     - Those cells leave, at most 21 of them after the event
+     - Those cells leave, at most 21 of them from the cycle after the event
        (specification, section Where the queue ends).
    * - credit return and a cell of one stream in one cycle
      - The cell is counted first, then the return. With one credit held,
@@ -440,7 +448,9 @@ applied there.
        reaches the east edge after the same number of cycles.
 
 The order of the advertisement's credits across streams and slices is free,
-and so is the order of cells of different streams at egress.
+and so is the order of cells of different streams at egress. The exact cell
+at which a FLUSH or FAULT cuts a stream is free at the ports, within the
+order of the stream and the bound of 21.
 
 Sender obligations
 ==================
@@ -452,8 +462,8 @@ The sender must:
   that it holds for a stream with no cell waiting, at most one credit per
   cycle on the port, so that lent credits go back to the pool;
 * leave reset no later than the block, and in any case before the first
-  credit of the advertisement (64 cycles after ``rst_n`` rises), because
-  credits given earlier are lost for good.
+  credit of the advertisement (no earlier than 64 cycles after ``rst_n``
+  rises), because credits given earlier are lost for good.
 
 The write engine must take every cell that the block offers, including the
 cells of a faulted or flushed stream that were dequeued before the event,
@@ -463,12 +473,19 @@ until a RESUME stops every stream of the block.
 Resets at the ports
 ===================
 
-While ``rst_n`` is low and for two cycles after it rises, ``in_valid`` and
-``crd_ret_valid`` are ignored, and ``out_valid`` and ``crd_valid`` are 0.
-Everything queued is lost. While ``ring_rst_n`` is low and for two
-``ring_clk`` cycles after it rises, ``ring_out_data`` and ``ring_out_sof``
-are 0 and bytes at ``ring_in_data`` are lost, so the first frame after a
-ring reset starts in the third ``ring_clk`` cycle after ``ring_rst_n`` rises
-or later. The registers keep their values through a ring reset. The minimum
-lengths (``rst_n`` 8 ``clk`` cycles, ``ring_rst_n`` 4 ``ring_clk`` cycles)
-and their reasons are the specification's, section Resets.
+Both resets are released through two-flop synchronizers, so each window
+below is a count that holds for any phase of the release and for the port
+delays that the constraints allow (1 ns for ``rst_n``, 5 ns for
+``ring_rst_n``).
+
+From the first ``clk`` edge after ``rst_n`` falls, ``out_valid`` and
+``crd_valid`` are 0. While ``rst_n`` is low and for up to four cycles after
+it rises, ``in_valid``, ``crd_ret_valid`` and ``flt_valid`` are ignored.
+Everything queued is lost. From the first ``ring_clk`` edge after
+``ring_rst_n`` falls until up to four ``ring_clk`` cycles after it rises,
+``ring_out_data`` and ``ring_out_sof`` are 0 and bytes at ``ring_in_data``
+are lost, so the first frame after a ring reset starts in the fifth
+``ring_clk`` cycle after ``ring_rst_n`` rises or later. The registers keep
+their values through a ring reset. The minimum lengths (``rst_n`` 8 ``clk``
+cycles, ``ring_rst_n`` 4 ``ring_clk`` cycles) and their reasons are the
+specification's, section Resets.

@@ -396,7 +396,7 @@ Bank choice
 
 Each payload bank is single port, so a write and a read of one bank cannot
 share a cycle. The enqueue picks the bank as follows, using the fault state
-from before any event of the same cycle:
+after any event of the same cycle:
 
 1. A cell of a stream that is faulted at enqueue goes to the emptier bank
    (bank 0 on a tie), even if that makes the cycle's payload read wait.
@@ -535,13 +535,22 @@ A faulted stream keeps receiving cells while the sender holds credits for
 it, but the slice lends it nothing more, so it holds at most its current
 allocation.
 
+A faulted stream keeps its cells, up to its allocation (at most 32), until a
+RESUME or FLUSH, and no departure returns its lent credits to the pool.
+Streams that fault at the cap can therefore hold a slice's whole pool: at 48
+streams, eleven at the cap and one more hold its 320 credits. A healthy
+stream that then sends alone in that slice runs on its reserve of 4, which
+turn round in a credit loop of about 11 cycles, so it gets about 0.36 cells
+per cycle. Three such streams together fill the slice, and the other slices
+keep line rate. Nothing stalls, and no cell is lost.
+
 Drops take the dequeue loop without a payload read or an egress slot. The
 drop lane serves one flushing stream at a time, the lowest-numbered first.
 When both lanes have a cell to serve, the loop alternates between them, so
 the other streams of the slice keep at least half of its dequeue rate. When
 only one lane has work, it takes every cycle. Each drop is a departure for
-the credit account. For example, a FLUSH of 256 queued cells
-of one stream takes 512 cycles while another stream of the slice is
+the credit account. For example, a FLUSH of 32 queued cells
+of one stream takes 64 cycles while another stream of the slice is
 backlogged, and that stream gets a cell every second cycle meanwhile.
 
 Where the queue ends
@@ -550,17 +559,25 @@ Where the queue ends
 The queue ends at the DRR pick. A cell that has been picked is on its way
 out and leaves after a FAULT or FLUSH of its stream. The write engine must
 accept these cells without waiting for a RESUME, or every stream behind
-them stops (the message model finds this deadlock). For one stream the
-number of such cells is at most
+them stops (the message model finds this deadlock). Counted at the ports
+from the cycle after the event, the cells of one stream that still leave
+are at most
 
-    N = P + E + S + F
+    N = L + P + E + G
 
-with ``P`` = 1 the pick register, ``E`` = 8 the egress buffer (served cells
-in the read queue already hold a slot there), ``S`` = 3 the registers
-between the slice and the output FIFO (the slice output register and two
-chain registers, one fewer for the east columns) and ``F`` = 9 the output
-FIFO with its output register. The bound is 21 cells. The testbench counts
-them after every FAULT and FLUSH.
+with ``L`` = 3 the cells that leave the block while the event travels from
+the ports to the slice input register, and, when the event is applied
+there, ``P`` = 1 the pick register, ``E`` = 8 the egress buffer (served cells
+in the read queue already hold a slot there) and ``G`` = 9 the cells that
+the top's arbiter has granted and the write engine has not yet taken. ``G``
+is the arbiter's 9 credits for the output FIFO with its output register;
+the registers between the slice and the FIFO (the slice output register and
+two chain registers, one fewer for the east columns) carry only granted
+cells, so they count within it. The bound is 21 cells. After every FAULT
+and FLUSH the testbench counts the cells of the stream that leave from the
+third cycle after the event on, and stops the run above 21, so the cells of
+the first two cycles are not counted. The most it has counted is 17 (the
+events run of ``make bench`` at commit ``0f95522``).
 
 Errors
 ======
@@ -588,13 +605,15 @@ synchronizers, holding address, data and command stable in ``ring_clk``
 flops while the request is high. On the ``clk`` side the read data is loaded
 into a holding register at the same edge at which the acknowledge rises,
 and it stays there while the acknowledge is high. A read's data is captured
-in the ring domain when the handshake completes and is returned by the next
-frame that addresses the slice. At the 5:1 clock ratio the synchronizer
-hides a slip of one or two ``clk`` cycles in that order from the ports, so
-``make formal`` proves the order on the node itself, at 5:1 and with the
-ring clock drifting between 4:1 and 6:1. The frame format, the register map and the rules for
-software are in the Laxfield-VOQ interface, sections Control ring and
-Registers.
+in the ring domain when the acknowledge reaches the ring side, and is
+returned by the next frame that addresses the slice. The node is busy until
+the handshake is back at rest, two or three ``ring_clk`` cycles later, so
+the frame that carries the data can itself be refused. At the 5:1 clock
+ratio the synchronizer hides a slip of one or two ``clk`` cycles in that
+order from the ports, so ``make formal`` proves the order on the node
+itself, at 5:1 and with the ring clock drifting between 4:1 and 6:1. The
+frame format, the register map and the rules for software are in the
+Laxfield-VOQ interface, sections Control ring and Registers.
 
 Resets
 ======
@@ -603,20 +622,34 @@ Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop ``voq_reset_sync`` in that domain of each slice
 and of the top. The logic behind it uses a synchronous reset, because the
 kit has no scan flop with an asynchronous reset. In ``test_mode`` the
-synchronized reset is replaced by the port.
+synchronized reset is replaced by the port. The windows below hold for any
+phase of the release and for the port delays that the top's constraints
+allow (1 ns for ``rst_n``, 5 ns for ``ring_rst_n``).
 
 ``rst_n`` alone
    Every ``clk``-domain register returns to its reset value: queues empty,
    credit account back to its reset values, quanta 1, status 0, egress
-   buffers and output FIFO empty. Cells in flight are lost. While the
-   domain is in reset, ``in_valid`` and ``crd_ret_valid`` are ignored,
-   ``out_valid`` and ``crd_valid`` are 0, and ring accesses to its slices are
-   refused (ack 0). The ring keeps running. The advertisement starts 64
-   cycles after release.
+   buffers and output FIFO empty. Cells in flight are lost. From the first
+   ``clk`` edge after ``rst_n`` falls, ``out_valid`` and ``crd_valid`` are 0.
+   While ``rst_n`` is low and for up to four cycles after it rises,
+   ``in_valid``, ``crd_ret_valid`` and ``flt_valid`` are ignored. Ring
+   accesses to a slice are refused (ack 0) until its ring node has seen
+   ``rst_n`` high for two ``ring_clk`` edges: a frame whose byte 0 reaches
+   the node at the fourth ``ring_clk`` edge after ``rst_n`` rises or later
+   is accepted. The ring keeps running. A read accepted before ``rst_n``
+   falls may return its data, from before or after the reset, or none, so
+   software reads again after a ``rst_n``. Each slice starts its
+   advertisement 64 cycles after its own synchronizer releases, and the
+   credit then crosses the credit merge, so ``crd_valid`` rises no earlier
+   than 64 cycles after ``rst_n`` rises.
 
 ``ring_rst_n`` alone
-   The ring nodes and links go idle, ``ring_out_data`` and ``ring_out_sof``
-   are 0 and bytes in flight are lost. The registers keep their values. An
+   The ring nodes and links go idle, and from the first ``ring_clk`` edge
+   after ``ring_rst_n`` falls until up to four ``ring_clk`` cycles after it
+   rises, ``ring_out_data`` and ``ring_out_sof`` are 0 and bytes in flight
+   or at ``ring_in_data`` are lost, so the first frame after a ring reset
+   starts in the fifth ``ring_clk`` cycle after ``ring_rst_n`` rises or
+   later. The registers keep their values. An
    access whose request had already reached the ``clk`` side completes there
    and a read's data is discarded. No access is performed twice, and none
    that was not accepted is performed.
