@@ -463,7 +463,8 @@ Known limits
 ============
 
 Each level gives SIGNOFF PASS, frozen and with the parity ECO, in one
-``make signoff`` on a clean checkout (run make-signoff-7), and these limits
+``make signoff`` on a clean checkout (runs make-signoff-7 and
+make-signoff-8, the second under the current size limits), and these limits
 stand:
 
 * The kit's SRAM and register-file views are typical only. Timing through

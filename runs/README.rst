@@ -542,3 +542,33 @@ standard-cell area without macros and taps.
      - 0 beyond stock
      - 
      - make-signoff-7.rst (SIGNOFF PASS, 31 checks; record and levels pass)
+   * - W10, make-signoff-8 (clean clone of 0f95522), cells at the requirements' estimates
+     - both levels, frozen and ECO
+     - whole sign-off of the four configurations and own checks
+     - +69.4 / +25.8 slice, +30.7 top (sign-off)
+     - 0
+     - +10.1 slice, +6.8 top (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-8.rst (SIGNOFF PASS on all four; size 30,029 and 30,752 of at most 37,500 in the slice, 22,418 of at most 24,000 in the top; every recorded figure equal to W9's)
+   * - L6, release run of voq_slice_eco on W10's build (0f95522)
+     - slice (ECO)
+     - whole sign-off with the release bars
+     - +25.8 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-8.rst (SIGNOFF PASS, 30 checks; size and record pass)
+   * - L7, release run of voq_top_eco on W10's build (0f95522)
+     - top (ECO)
+     - whole sign-off with the release bars
+     - +30.7 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-8.rst (SIGNOFF PASS, 31 checks; size, record and levels pass)
