@@ -23,68 +23,81 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Signed off.** One `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `fbed81c`, with
+**Signed off.** One `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `0f95522`, with
 an empty build folder, gave SIGNOFF PASS for all four configurations, and every own check passed
-(run make-signoff-7, [runs/make-signoff-7.rst](runs/make-signoff-7.rst), 17:11 to 21:15 UTC):
+(run make-signoff-8, [runs/make-signoff-8.rst](runs/make-signoff-8.rst), 06:22 to 09:07 UTC). It
+ran under the current locked limits, whose `cells` are the requirements' estimates, so sign-off's
+size check allows at most 37,500 synthesized cells in the slice and 24,000 in the top:
 
-- `voq_slice`: **SIGNOFF PASS** (28 checks).
-- `voq_slice_eco`: **SIGNOFF PASS** (29 checks), among them the frozen check (outline, ports, pins,
-  pin order and placement kept, 6 of 6) and the goal of fewer than 3% of instances changed (550 of
-  43,226, 1.27%).
-- `voq_top`: **SIGNOFF PASS** (29 checks), with DRC, levels, placement and LVS.
-- `voq_top_eco`: **SIGNOFF PASS** (30 checks), with the frozen check (6 of 6) and levels.
+- `voq_slice`: **SIGNOFF PASS** (28 checks), size 30,029 cells of at most 37,500.
+- `voq_slice_eco`: **SIGNOFF PASS** (29 checks), size 30,752 of at most 37,500, the frozen check
+  (outline, ports, pins, pin order and placement kept, 6 of 6) and the goal of fewer than 3% of
+  instances changed (550 of 43,226, 1.27%).
+- `voq_top`: **SIGNOFF PASS** (29 checks), size 22,418 of at most 24,000, with DRC, levels,
+  placement and LVS.
+- `voq_top_eco`: **SIGNOFF PASS** (30 checks), size 22,418 of at most 24,000, with the frozen check
+  (6 of 6) and levels.
 - Own checks on the frozen and on the ECO'd layouts (targets, clock-tree slew at every corner and
   mode, scan shift, four-state reset, flat timing) and the ring node's handshake proofs and their
   mutants: all pass.
 
-**Release 1.0 is declared at commit `ab3396d`**, which is `fbed81c` with make-signoff-7's figures
-in runs/signoff.csv. `signoff run --release` ran on both ECO configurations of that commit, on
-make-signoff-7's build:
+Every figure that sign-off records came out equal to make-signoff-7's
+([runs/make-signoff-7.rst](runs/make-signoff-7.rst), commit `fbed81c`), so the layouts repeat and
+the figures below hold for both runs.
+
+**Release 1.1 is declared at commit `0f95522`**: the design of release 1.0, signed off under the
+current locked limits. `signoff run --release` ran on both ECO configurations of that commit, on
+make-signoff-8's build:
 
 - `voq_slice_eco`: **SIGNOFF PASS** (30 checks, `record` among them).
 - `voq_top_eco`: **SIGNOFF PASS** (31 checks, `record` and `levels` among them).
 
-The earlier declaration of release 1.0 at commit `02ef454` (make-signoff-4), which was not signed
-off, is withdrawn; its figures stay in [runs/make-signoff-4.rst](runs/make-signoff-4.rst).
+Release 1.0, at commit `ab3396d`, holds the same design and figures, signed off under the earlier
+size ceilings. Commits after `0f95522` change only documents and records.
 
 Closed in this pass:
 
-- The top's M4.W.3 row, at the fourth attempt. The V4 landings on the kit macros' M4 supply pins
-  are now 0.072 um tall instead of the pin's 0.096 um, so they are clean alone, where the top's DRC
-  draws no pins for the black boxes nested in the slice, as well as inside the pin. The top's DRC
-  found no M4.W.3 marker (24,854 before), and the row and its stand-in check are gone
-  ([runs/top-drc-macro-pins.rst](runs/top-drc-macro-pins.rst)).
-- The whole `make signoff` as one command on a clean checkout, with all four verdicts and the own
-  checks, for the first time.
-- The layouts of the channel rows, the ring output tap and the fault port spacing, which had been
-  checked only by parts, passed in whole runs.
+- The size check at the requirements' estimates. The limits files had set `cells` to twice the
+  estimates, which sign-off's 1.5 times made ceilings of 75,000 and 48,000 cells. With the locked
+  limits copied in again, all four configurations pass at 37,500 and 24,000.
+- The interface, the specification and the integration notes now state what the design does in
+  twelve places where they did not: the ring node's busy time after a read, reset windows that hold
+  for any phase of the release, outputs from the first edge of a reset, the first credit, a read in
+  flight at `rst_n`, two status rows, frames to no slice, how the bound of 21 cells is counted,
+  where an event cuts a stream, faulted streams that hold a slice's pool, the ring clock's range,
+  and two false sentences in the specification.
+- The frozen top's GDS stage with a content key (`2809ce8`) has run in a whole `make signoff`, and
+  `make views` afterwards built the views without merging that GDS again.
 
 Open:
 
 - Two hand-made mutants of the parity logic survive: one is equivalent by reading (no proof run),
   and one, which makes the drop lane leave its stream on any break and start again a cycle later,
   moves only the drop schedule, which the specification does not fix and no port shows.
+- The testbench counts the cells that leave after a FAULT or FLUSH only from the third cycle after
+  the event, and holds that count to 21, while the specification's bound of 21 counts from the
+  cycle after the event. Cells of the first two cycles are not counted (the most counted is 17, in
+  the events run of `make bench` at `0f95522`).
 - Sign-off's DRC reads a sample of each layout's windows (656 of 3,276 at the top, 68 of 340 in a
   slice); the other windows were not read.
 - The kit's SRAM and register-file views are typical only, so timing through them, power and IR
   drop are estimates, as sign-off notes.
-- After `fbed81c`, only records, documents and one make rule changed. The rule (`2809ce8`) gives
-  the frozen top's GDS stage a content key, since `make views` and `make pictures` had merged that
-  GDS again after sign-off read it. It was run twice on make-signoff-7's build (one merge, then
-  none), but no whole `make signoff` has run on it.
+- The ring clock's period may drift from 4 to 6 ns (the node's proof covers that range), but the
+  constraints and sign-off time it at 5.0 ns only.
 
 signoff/pending holds no row.
 
 The parity ECO's before-and-after table for both levels is
 [runs/parity-eco-compare.rst](runs/parity-eco-compare.rst), written by `make eco-compare` from
 make-signoff-7. The ECO itself is described in [runs/slice-parity-eco.rst](runs/slice-parity-eco.rst).
-`make views` built every hand-off view of both ECO'd levels on make-signoff-7's build (GDS, LEF,
-Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in about two minutes, under
+`make views` built every hand-off view of both ECO'd levels on make-signoff-8's build (GDS, LEF,
+Liberty for SS, TT and FF from one session each, netlist, SPEF and SDC) in about a minute, under
 `build/handoff`.
 
 RTL freeze is declared at commit `7735340`: `rtl/` has not changed since. The frozen outline is
 200 x 162.8 um for the slice and 840 x 385.6 um for the top, and both levels' locked limits hold it
-as a goal. The table's figures come from make-signoff-7 on commit `fbed81c`.
+as a goal. The table's figures come from make-signoff-7 on commit `fbed81c`, and make-signoff-8 on
+commit `0f95522` gave the same.
 
 | Target (specification) | Limit | Measured, frozen | Measured, with the ECO | Run |
 | --- | --- | --- | --- | --- |
@@ -101,7 +114,7 @@ as a goal. The table's figures come from make-signoff-7 on commit `fbed81c`.
 | SLVT share of cells | <= 35% per level | slice 4.0%, top 22.2% | slice 4.3%, top 22.2% | `make check-targets`, make-signoff-7 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.41%, top 1.35% | slice 0.41%, top 1.35% | sign-off ir, make-signoff-7 (estimates, typical-only SRAM power) |
 | Clock tree slew at every tree pin, every corner and mode (our own check) | 60 ps | slice 58.5 ps, top 54.8 ps (SS) | slice 58.5 ps, top 54.8 ps (SS) | `make check-clock-slew`, make-signoff-7 |
-| Cells | slice about 25,000, top about 16,000 (estimates) | slice 30,035 synthesized at 48 streams, 40,714 placed; top 22,428 synthesized, 41,006 placed | slice 30,758 synthesized, 41,254 placed | sign-off size, make-signoff-7 |
+| Cells, synthesized, buffers and ties aside | slice at most 37,500, top at most 24,000 (sign-off's size check: 1.5 times the estimates of 25,000 and 16,000) | slice 30,029 at 48 streams (40,714 placed); top 22,418 (41,006 placed) | slice 30,752 (41,254 placed); top 22,418 | sign-off size, make-signoff-8 |
 | Mutants caught | 85% of 30, 70% of 20 control | slice 100% and 100%; top 100% and 90%, 2 control survivors caught by `make formal` | slice 100% and 100%; top 100% and 90%, the same two ring node survivors | sign-off mutants, make-signoff-7 |
 | Line and branch coverage | 90% | slice 100% of lines, 99.6% of branches | slice 100% and 100% | sign-off coverage, make-signoff-7 |
 | DRC and LVS | no class beyond a stock block's | 0 beyond the stock classes at both levels; LVS passes | 0 beyond the stock classes at both levels; LVS passes | sign-off drc (sampled windows) and lvs, make-signoff-7 |
@@ -111,16 +124,16 @@ as a goal. The table's figures come from make-signoff-7 on commit `fbed81c`.
 the slice's Liberty views, and the SRAM views are typical-only with a 10% derate, so those figures
 are estimates. Flat timing reads the real netlists and parasitics of both levels.
 
-CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 17.2 minutes in a clean-clone trial of
-`344cdcc`, at lower priority beside the release run of `voq_top_eco`, and in 970 s on the last
+CI (`.ci/run` with an empty HOME) passed 9 of 9 steps in 16.5 minutes in a clean-clone trial of
+`3cc1d6d`, at the lowest priority beside the release run of `voq_top_eco`, and in 862 s on the last
 landing.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 17.2 minutes in the last clean-clone trial (of `344cdcc`, beside a sign-off run), most of it the mutants |
-| `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; the slices side by side, then the tops one after the other) and our own checks on both designs and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes; 4 hours 4 minutes in make-signoff-7 |
+| `make test` | the landing checks, as CI runs them (`.ci/run` calls it): function of both levels with coverage and mutants at the top, the slice flow through global placement with equivalence and the floorplan check, the top's placement, the early constraint checks of both levels and the ring node's handshake proofs, in three lanes side by side on 15 cores; 16.5 minutes in the last clean-clone trial (of `3cc1d6d`, beside a sign-off run), most of it the mutants |
+| `make signoff` | every level to GDS, the frozen design and its parity ECO, the whole sign-off of the four configurations (`voq_slice`, `voq_top`, `voq_slice_eco`, `voq_top_eco`; the slices side by side, then the tops one after the other) and our own checks on both designs and the ring node's handshake proofs (outside CI); fails unless all four give SIGNOFF PASS and every own check passes; 2 hours 45 minutes in make-signoff-8 (4 hours 4 minutes in make-signoff-7) |
 | `make views` | the hand-off views of both levels of the ECO'd design (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC), gathered under `build/handoff/voq_slice` and `build/handoff/voq_top`; the frozen top's views stay under `build/top/views` |
 | `make own-checks` | our own checks on the finished layouts: targets, clock-tree slew, scan shift, four-state reset and flat timing |
 | `make slice` | slice synthesis, floorplan, placement with scan, views, equivalence, floorplan check |
