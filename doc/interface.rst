@@ -331,7 +331,7 @@ bytes on the ring.
      - ``streams``
      - RO
      - ``STREAMS``
-     - streams per slice (0x40)
+     - streams per slice (0x30 at 48 streams)
    * - any other
      -
      -
@@ -351,8 +351,8 @@ bytes on the ring.
        dropped)
    * - 1
      - unknown stream
-     - a cell, credit return or event names a local stream >= ``STREAMS``
-       (ignored, a cell is dropped), and no other bit
+     - a cell, a credit return or an event other than code 3 names a local
+       stream >= ``STREAMS`` (ignored, a cell is dropped), and no other bit
    * - 2
      - reserved event
      - ``flt_event`` = 3, whatever the stream (ignored)

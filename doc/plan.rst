@@ -573,11 +573,7 @@ the top's arbiter has granted and the write engine has not yet taken. ``G``
 is the arbiter's 9 credits for the output FIFO with its output register;
 the registers between the slice and the FIFO (the slice output register and
 two chain registers, one fewer for the east columns) carry only granted
-cells, so they count within it. The bound is 21 cells. After every FAULT
-and FLUSH the testbench counts the cells of the stream that leave from the
-third cycle after the event on, and stops the run above 21, so the cells of
-the first two cycles are not counted. The most it has counted is 17 (the
-events run of ``make bench`` at commit ``0f95522``).
+cells, so they count within it. The bound is 21 cells.
 
 Errors
 ======

@@ -55,20 +55,6 @@ make-signoff-8's build:
 Release 1.0, at commit `ab3396d`, holds the same design and figures, signed off under the earlier
 size ceilings. Commits after `0f95522` change only documents and records.
 
-Closed in this pass:
-
-- The size check at the requirements' estimates. The limits files had set `cells` to twice the
-  estimates, which sign-off's 1.5 times made ceilings of 75,000 and 48,000 cells. With the locked
-  limits copied in again, all four configurations pass at 37,500 and 24,000.
-- The interface, the specification and the integration notes now state what the design does in
-  twelve places where they did not: the ring node's busy time after a read, reset windows that hold
-  for any phase of the release, outputs from the first edge of a reset, the first credit, a read in
-  flight at `rst_n`, two status rows, frames to no slice, how the bound of 21 cells is counted,
-  where an event cuts a stream, faulted streams that hold a slice's pool, the ring clock's range,
-  and two false sentences in the specification.
-- The frozen top's GDS stage with a content key (`2809ce8`) has run in a whole `make signoff`, and
-  `make views` afterwards built the views without merging that GDS again.
-
 Open:
 
 - Two hand-made mutants of the parity logic survive: one is equivalent by reading (no proof run),
