@@ -29,25 +29,36 @@ check-targets:
 	  cat $(CHECKS_DIR)/check_targets.txt; \
 	  [ $$status -eq 0 ] || { grep -E '^(Error|check_targets)' $(CHECKS_DIR)/check_targets.log; exit 1; }
 
-# Clock tree slew of the routed slice and top, one session for each level and corner
+# Clock tree slew of the routed slice and top, one session for each level and corner, on parasitics
+# from the open extractor (one extraction a level, since the kit has one set of rules)
 CLOCK_SLEW_CORNERS := SS TT FF
 CLOCK_SLEW_RUNS := $(foreach corner,$(CLOCK_SLEW_CORNERS),voq_slice_$(corner) voq_top_$(corner))
+CLOCK_SLEW_DIR := $(CHECKS_DIR)/clock_slew
 
 check-clock-slew:
-	$(call checks_need,$(CHECK_SLICE_FINAL)/voq_slice.odb $(CHECK_TOP_FINAL)/voq_top.def $(CHECK_TOP_FINAL)/voq_top.spef \
-	  $(foreach corner,$(CLOCK_SLEW_CORNERS),$(CHECK_SLICE_VIEWS)/voq_slice_$(corner).spef $(CHECK_SLICE_VIEWS)/voq_slice_$(corner).lib))
-	@mkdir -p $(CHECKS_DIR)/clock_slew && rm -f $(CHECKS_DIR)/clock_slew/*.txt
-	@failed=0; for corner in $(CLOCK_SLEW_CORNERS); do \
-	  SLEW_LEVEL=voq_slice SLEW_CORNER=$$corner SLEW_OUT=$(CHECKS_DIR)/clock_slew SLEW_THREADS=$(CHECKS_THREADS) \
-	    SLEW_DB=$(CHECK_SLICE_FINAL)/voq_slice.odb SLEW_SPEF=$(CHECK_SLICE_VIEWS)/voq_slice_$$corner.spef \
-	    $(PNR) scripts/clock_slew.tcl > $(CHECKS_DIR)/clock_slew/voq_slice_$$corner.log 2>&1 || failed=1; \
-	  SLEW_LEVEL=voq_top SLEW_CORNER=$$corner SLEW_OUT=$(CHECKS_DIR)/clock_slew SLEW_THREADS=$(CHECKS_THREADS) \
-	    SLEW_DEF=$(CHECK_TOP_FINAL)/voq_top.def SLEW_SPEF=$(CHECK_TOP_FINAL)/voq_top.spef \
+	$(call checks_need,$(CHECK_SLICE_FINAL)/voq_slice.odb $(CHECK_SLICE_FINAL)/voq_slice.def $(CHECK_TOP_FINAL)/voq_top.def \
+	  $(CHECK_SLICE_VIEWS)/voq_slice.lef $(foreach corner,$(CLOCK_SLEW_CORNERS),$(CHECK_SLICE_VIEWS)/voq_slice_$(corner).lib))
+	@mkdir -p $(CLOCK_SLEW_DIR) && rm -f $(CLOCK_SLEW_DIR)/*.txt $(CLOCK_SLEW_DIR)/*.spef
+	@failed=0; \
+	EXTRACT_DEF=$(CHECK_SLICE_FINAL)/voq_slice.def EXTRACT_SPEF=$(CLOCK_SLEW_DIR)/voq_slice.spef \
+	  openroad -exit -no_init scripts/clock_parasitics.tcl > $(CLOCK_SLEW_DIR)/voq_slice_extract.log 2>&1 || failed=1; \
+	EXTRACT_DEF=$(CHECK_TOP_FINAL)/voq_top.def EXTRACT_BLOCK_LEF=$(CHECK_SLICE_VIEWS)/voq_slice.lef \
+	  EXTRACT_SPEF=$(CLOCK_SLEW_DIR)/voq_top.spef \
+	  openroad -exit -no_init scripts/clock_parasitics.tcl > $(CLOCK_SLEW_DIR)/voq_top_extract.log 2>&1 || failed=1; \
+	for level in voq_slice voq_top; do \
+	  [ -s $(CLOCK_SLEW_DIR)/$$level.spef ] || { echo "FAIL  $$level: no parasitics from the extractor"; failed=1; }; \
+	done; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
+	  SLEW_LEVEL=voq_slice SLEW_CORNER=$$corner SLEW_OUT=$(CLOCK_SLEW_DIR) SLEW_THREADS=$(CHECKS_THREADS) \
+	    SLEW_DB=$(CHECK_SLICE_FINAL)/voq_slice.odb SLEW_SPEF=$(CLOCK_SLEW_DIR)/voq_slice.spef \
+	    $(PNR) scripts/clock_slew.tcl > $(CLOCK_SLEW_DIR)/voq_slice_$$corner.log 2>&1 || failed=1; \
+	  SLEW_LEVEL=voq_top SLEW_CORNER=$$corner SLEW_OUT=$(CLOCK_SLEW_DIR) SLEW_THREADS=$(CHECKS_THREADS) \
+	    SLEW_DEF=$(CHECK_TOP_FINAL)/voq_top.def SLEW_SPEF=$(CLOCK_SLEW_DIR)/voq_top.spef \
 	    SLEW_SLICE_LEF=$(CHECK_SLICE_VIEWS)/voq_slice.lef SLEW_SLICE_LIB=$(CHECK_SLICE_VIEWS)/voq_slice_$$corner.lib \
-	    $(PNR) scripts/clock_slew.tcl > $(CHECKS_DIR)/clock_slew/voq_top_$$corner.log 2>&1 || failed=1; \
+	    $(PNR) scripts/clock_slew.tcl > $(CLOCK_SLEW_DIR)/voq_top_$$corner.log 2>&1 || failed=1; \
 	done; \
 	for run in $(CLOCK_SLEW_RUNS); do \
-	  grep -E '^(pass|FAIL)' $(CHECKS_DIR)/clock_slew/$$run.txt 2>/dev/null || { echo "FAIL  $$run did not finish"; failed=1; }; \
+	  grep -E '^(pass|FAIL)' $(CLOCK_SLEW_DIR)/$$run.txt 2>/dev/null || { echo "FAIL  $$run did not finish"; failed=1; }; \
 	done; \
 	exit $$failed
 
