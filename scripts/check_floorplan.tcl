@@ -96,21 +96,42 @@ foreach other $macros {
   }
 }
 
-# Keep-outs: no cell within the row cut around a macro
+# Keep-outs: no cell within the row cut around a macro, except in the clock pockets at the top of
+# the pair channels, whose cells keep the pocket clearance from both macros
+set pockets {}
+foreach row [$block getRows] {
+  if { [string match clock_pocket_* [$row getName]] } { lappend pockets [$row getBBox] }
+}
+result [expr { [llength $pockets] == 5 * $pocket_row_count }] "[llength $pockets] clock pocket rows, target [expr { 5 * $pocket_row_count }]"
+proc in_pocket { box } {
+  foreach row $::pockets {
+    if { [$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] && [$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax] } { return 1 }
+  }
+  return 0
+}
 set intruders 0
+set pocket_cells 0
 set halo_x_dbu [expr { round($halo_x * $dbu) - 1 }]
 set halo_y_dbu [expr { round($halo_y * $dbu) - 1 }]
+set clearance_dbu [expr { round($pocket_clearance * $dbu) - 1 }]
 foreach inst $cells {
   set a [$inst getBBox]
+  set keep_x $halo_x_dbu
+  set keep_y $halo_y_dbu
+  if { [in_pocket $a] } {
+    incr pocket_cells
+    set keep_x $clearance_dbu
+    set keep_y -1
+  }
   foreach macro $macros {
     set b [$macro getBBox]
-    if { [$a xMin] < [$b xMax] + $halo_x_dbu && [$b xMin] - $halo_x_dbu < [$a xMax] && [$a yMin] < [$b yMax] + $halo_y_dbu && [$b yMin] - $halo_y_dbu < [$a yMax] } {
+    if { [$a xMin] < [$b xMax] + $keep_x && [$b xMin] - $keep_x < [$a xMax] && [$a yMin] < [$b yMax] + $keep_y && [$b yMin] - $keep_y < [$a yMax] } {
       if { $intruders < 5 } { puts "  [plain_name $inst] is inside the keep-out of [plain_name $macro]" }
       incr intruders
     }
   }
 }
-result [expr { $intruders == 0 }] "$intruders cells inside macro keep-outs"
+result [expr { $intruders == 0 }] "$intruders cells inside macro keep-outs, $pocket_cells cells in the clock pockets"
 
 # Pins: signals on the spine edge on M5, each lane under its pair; supplies on M6
 set wrong_side 0

@@ -30,6 +30,10 @@ set free_list_offset 46.0
 set halo_x [expr { $pair_channel / 2 }]
 set halo_y 2.16
 
+# Clock pockets at the top of the pair channels
+set pocket_row_count 8
+set pocket_clearance 0.54
+
 # Instance names of the macros
 set bank_pattern {bank\[?(\d)}
 set lane_pattern {lane\[?(\d)}

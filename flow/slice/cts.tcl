@@ -16,12 +16,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Macro clock buffers
-# Each macro clock pin gets a clock buffer of its own (a regfile has two), which the tree builder then balances as a sink
-# together with the delay behind it. A payload macro's pin sits at its top, in the pin channel
-# 40 to 84 um above the nearest row, so its buffer stands at the macro's foot and drives that
-# wire at five times the width (the next width that the layers allow). With the macros hung
-# straight on the tree, their 25 fF pins at the end of plain wires saw slews of 170 to 226 ps. One
-# buffer for both pins of a regfile reached 64 ps at SS.
+# Each macro clock pin gets a clock buffer of its own (a regfile has two), which the tree builder
+# then balances as a sink together with the delay behind it. The buffer goes to the row nearest the
+# pin, which for a payload macro is its pair's clock pocket, so the 25 fF pin hangs on a wire of a
+# micron or two and the long wire up the channel carries only the buffer's input. With the macros
+# hung straight on the tree their pins saw slews of 170 to 226 ps, and one buffer for both pins of a
+# regfile reached 64 ps at SS.
 proc centre { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
@@ -38,7 +38,22 @@ proc row_distance { x y } {
 }
 set dbu [$block getDefUnits]
 set clock_net [[$block findBTerm clk] getNet]
-create_ndr -name macro_clock -width {M4 0.12 M5 0.12 M6 0.16} -spacing {M4:M6 0.072}
+
+# The pockets open for the buffers
+set pocket_blockages {}
+foreach row [$block getRows] {
+  if { ![string match clock_pocket_* [$row getName]] } continue
+  set row_box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] } {
+      lappend pocket_blockages $blockage
+    }
+  }
+}
+if { [llength $pocket_blockages] == 0 } { error "no clock pocket blockages found" }
+foreach blockage $pocket_blockages { odb::dbBlockage_destroy $blockage }
+
 set macro_buffers {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } continue
@@ -48,7 +63,7 @@ foreach inst [$block getInsts] {
     set key "[$inst getName]/[[$iterm getMTerm] getName]"
     if { ![dict exists $macro_buffers $key] } {
       lassign [centre [$iterm getBBox]] x y
-      if { [row_distance $x $y] > 10 * $dbu } { set y [expr { [[$inst getBBox] yMin] - 3 * $dbu }] }
+      if { [row_distance $x $y] > 10 * $dbu } { error "no row within 10 um of $key" }
       set index [dict size $macro_buffers]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] macro_clkbuf_$index]
       $buffer setLocation [expr { $x - [[$buffer getMaster] getWidth] / 2 }] $y
@@ -57,7 +72,6 @@ foreach inst [$block getInsts] {
       $net setSigType CLOCK
       [$buffer findITerm A] connect $clock_net
       [$buffer findITerm Y] connect $net
-      assign_ndr -ndr macro_clock -net [$net getName]
       dict set macro_buffers $key $buffer
     }
     $iterm disconnect

@@ -110,7 +110,37 @@ foreach inst $macros {
 }
 
 # Rows stop short of every macro
+set first_row [lindex [$block getRows] 0]
+set row_site [$first_row getSite]
+set row_y0 [[$first_row getBBox] yMin]
+set row_orient0 [$first_row getOrient]
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Clock pockets
+# A payload macro's clock pin sits at its top, 42 or 84 um above the rows in front of the macro.
+# Sign-off extracts that much M5 at the layer's default resistance of about 20 ohm/um, whatever
+# rule it is drawn on, and a buffer at the macro's foot reached 126 ps at the 25 fF pin. A short
+# block of rows at the top of each pair channel therefore holds the clock buffers of the pair's two
+# macros right beside their pins. The rows keep clear of both macros and stay closed to placement
+# until the clock tree.
+set site_width [$row_site getWidth]
+set row_height [$row_site getHeight]
+set pocket_rows 0
+for { set k 0 } { $k < 5 } { incr k } {
+  set left_box [$pair(0,$k) getBBox]
+  set right_box [$pair(1,$k) getBBox]
+  set top [expr { min([$left_box yMax], [$right_box yMax]) }]
+  set x_low [expr { ([$left_box xMax] + round($pocket_clearance * $dbu) + $site_width - 1) / $site_width * $site_width }]
+  set x_high [expr { ([$right_box xMin] - round($pocket_clearance * $dbu)) / $site_width * $site_width }]
+  set sites [expr { ($x_high - $x_low) / $site_width }]
+  set first [expr { ($top - $row_y0) / $row_height - $pocket_row_count }]
+  for { set i $first } { $i < $first + $pocket_row_count } { incr i } {
+    set orient [expr { ($i % 2 == 0) ? $row_orient0 : ($row_orient0 eq "R0" ? "MX" : "R0") }]
+    odb::dbRow_create $block clock_pocket_${k}_$i $row_site $x_low [expr { $row_y0 + $i * $row_height }] $orient HORIZONTAL $sites $site_width
+    incr pocket_rows
+  }
+}
+puts "clock pockets: $pocket_rows rows in the five pair channels"
 
 # Pins on the spine edge: each lane under its pair, the descriptors under the fifth pair and
 # the control pins in the middle of lane 2, next to the queue state

@@ -30,8 +30,13 @@ set core [$block getCoreArea]
 set core_left [expr { double([$core xMin]) / $dbu }]
 set pair_width [expr { 2 * $m5_strap_width + $m5_strap_spacing }]
 set row_ends {}
+set pockets {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if { [string match clock_pocket_* [$row getName]] } {
+    lappend pockets [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box xMax]) / $dbu }]]
+    continue
+  }
   if { [$box xMin] > [$core xMin] } { lappend row_ends [list [expr { double([$box xMin]) / $dbu }] 1] }
   if { [$box xMax] < [$core xMax] } { lappend row_ends [list [expr { double([$box xMax]) / $dbu }] -1] }
 }
@@ -47,6 +52,19 @@ foreach end [lsort -unique $row_ends] {
     if { $side > 0 ? $regular >= $x : $regular + $pair_width <= $x } continue
     set left [expr { $regular + $side * ($pair_width + $gap) }]
   }
+  add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset [expr { $left - $core_left }] -number_of_straps 1
+}
+
+# One strap pair across each clock pocket
+# The pockets lie in the pair channels, where M5 carries the lanes' data, so a pocket takes no pair
+# at its row ends. A regular pair crosses most of them, and one at the centre serves the rest.
+set first [expr { $core_left + $m5_strap_offset }]
+foreach pocket [lsort -unique $pockets] {
+  lassign $pocket low high
+  set regular [expr { $first + ceil(($low + $row_end_inset - $first) / $m5_strap_pitch) * $m5_strap_pitch }]
+  if { $regular + $pair_width <= $high - $row_end_inset } continue
+  set left [expr { ($low + $high - $pair_width) / 2 }]
   add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset [expr { $left - $core_left }] -number_of_straps 1
 }

@@ -1,10 +1,11 @@
 # Router settings of every slice route: macro clock layers and the V1 keep-outs
 
-# Macro clock wires stay on the layers of their wide rule
+# Macro clock wires stay on M4 to M6
 set macro_clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" && [string match macro_clknet_* [$net getName]] } { lappend macro_clock_nets [$net getName] }
+  if { [string match macro_clknet_* [$net getName]] } { lappend macro_clock_nets [$net getName] }
 }
+if { [llength $macro_clock_nets] == 0 } { error "no macro clock nets" }
 keep_net_layers $macro_clock_nets M4-M6
 
 # Keep-out around the supply V1 cuts
