@@ -35,10 +35,12 @@ proc ring_clock_trail {slice} {
   return [list $least $most]
 }
 
-# ring_clk port buffer
-# The port drives only the short net to a buffer in the ring clock pocket beside its pin, and that
-# buffer drives the 163 um up the middle channel to the spine on wide wires. The delay buffers below
-# go in behind it, at the spine end of that wire.
+# ring_clk port buffer and trunk repeater
+# The port drives only the short net to a buffer in the ring clock pocket beside its pin. That
+# buffer drives the wire up the middle channel to a repeater halfway to the spine, and the repeater
+# drives the rest. Sign-off extracts the trunk at the layers' default resistance whatever rule it is
+# drawn on, and the whole 166 um from one buffer read 80.6 ps at SS at the first delay buffer. The
+# delay buffers below go in behind the repeater, at the spine end of the trunk.
 set block [ord::get_db_block]
 set pocket_y Inf
 set pocket_top 0
@@ -52,7 +54,7 @@ foreach row [$block getRows] {
     set spine_y [expr {min($spine_y, $y)}]
   }
 }
-# The pocket opens for the port buffer, and the channel rows stay closed until fill.
+# The pocket opens for the port buffer.
 foreach blockage [$block getBlockages] {
   if {[[$blockage getBBox] yMax] <= $pocket_top} { odb::dbBlockage_destroy $blockage }
 }
@@ -65,6 +67,24 @@ set ring_trunk [get_nets -of_objects [get_pins [get_full_name $port_buffer]/Y]]
 create_ndr -name ring_trunk -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5:M7 0.072}
 assign_ndr -ndr ring_trunk -net [get_full_name $ring_trunk]
 set spine_entry [list $pin_x [expr {[ord::dbu_to_microns $spine_y] + 0.5}]]
+
+# The channel row halfway up opens for the repeater, and the rest stay closed until fill.
+set repeater_y [expr {($pocket_top + $spine_y) / 2}]
+set repeater_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[string match ring_channel_* [$row getName]] && [$box yMin] <= $repeater_y && $repeater_y < [$box yMax]} { set repeater_row $row }
+}
+if {$repeater_row eq ""} { error "no channel row at y [ord::dbu_to_microns $repeater_y] um for the ring trunk repeater" }
+set row_box [$repeater_row getBBox]
+set opened {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] == [$row_box yMin] && [$box yMax] == [$row_box yMax]} { lappend opened $blockage }
+}
+foreach blockage $opened { odb::dbBlockage_destroy $blockage }
+set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $ring_trunk -buffer_name ring_repeater -net_name ring_trunk_lower \
+  -location [list $pin_x [ord::dbu_to_microns [$row_box yMin]]]]
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -158,9 +178,9 @@ for {set round 0} {$round < 12} {incr round} {
   }
   estimate_parasitics -placement
 }
-# Later repair keeps off the port buffer and the delay buffers. They are marked only here, because
-# the resizer inserts no buffer next to a marked cell.
-set_dont_touch [concat $port_buffer $delay_buffers $ring_out_buffers]
+# Later repair keeps off the port buffer, the repeater and the delay buffers. They are marked only
+# here, because the resizer inserts no buffer next to a marked cell.
+set_dont_touch [concat $port_buffer $repeater $delay_buffers $ring_out_buffers]
 
 # Repair
 # Setup is repaired with 50 ps in hand, because the spine wires and the clock tree read slower on
