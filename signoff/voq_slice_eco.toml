@@ -18,15 +18,15 @@ gds = "$eco/slice/final/voq_slice.gds"
 [frozen]
 start = "$frozen/10_route_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_33057_", "u_next_ptr.u_next.g_d128.u_regfile_4452", "u_next_ptr.u_next.g_d128.u_regfile_4459",
-  "u_next_ptr.u_next.g_d128.u_regfile_4466", "u_next_ptr.u_next.g_d128.u_regfile_4473"]
-reason = "the five frozen cells whose every load the netlist patch moved to a new driver, which the ECO removes as dead gates"
+except = ["u_next_ptr.u_next.g_d128.u_regfile_4161", "u_next_ptr.u_next.g_d128.u_regfile_4168",
+  "u_next_ptr.u_next.g_d128.u_regfile_4175", "u_next_ptr.u_next.g_d128.u_regfile_4182"]
+reason = "the four frozen cells whose every load the netlist patch moved to a new driver, which the ECO removes as dead gates"
 
-# Fewer than 3% of the frozen slice's 43,226 instances change (added, removed, resized or moved).
+# Fewer than 3% of the frozen slice's 42,273 instances change (added, removed, resized or moved).
 [[goal]]
 figure = "changed_instances"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1296
+max = 1268
 
 # The next-pointer macro's model as the ECO's testbench patch leaves it, with its write log and
 # the error injection through the bench's package

@@ -17,17 +17,19 @@ set block [ord::get_db_block]
 
 # Macro clock buffers
 # Each macro clock pin gets a clock buffer of its own (a regfile has two), which the tree builder
-# then balances as a sink together with the delay behind it. The buffer goes to the row nearest the
-# pin, which for a payload macro is its pair's clock pocket, so the 25 fF pin hangs on a wire of a
-# micron or two and the long wire up the channel carries only the buffer's input. With the macros
-# hung straight on the tree their pins saw slews of 170 to 226 ps, and one buffer for both pins of a
-# regfile reached 64 ps at SS.
+# then balances as a sink together with the delay behind it. A regfile's buffer stands at its pin.
+# A payload macro's clock pin is 42 or 84 um above the rows in front of the macro, so its sink
+# buffer stands at the macro's foot and drives the wire up the channel to a second buffer in the
+# clock pocket beside the pin, which drives the 25 fF pin over a micron of wire. With the macros
+# hung straight on the tree their pins saw slews of 170 to 226 ps, one buffer for both pins of a
+# regfile reached 64 ps at SS, and one buffer at the foot driving the pin up the channel 126 ps.
 proc centre { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 proc row_distance { x y } {
   set best ""
   foreach row [[ord::get_db_block] getRows] {
+    if { [string match clock_pocket_* [$row getName]] } continue
     set box [$row getBBox]
     set dx [expr { max([$box xMin] - $x, 0, $x - [$box xMax]) }]
     set dy [expr { max([$box yMin] - $y, 0, $y - [$box yMax]) }]
@@ -36,51 +38,116 @@ proc row_distance { x y } {
   }
   return $best
 }
+proc pocket_row { x y } {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    if { ![string match clock_pocket_* [$row getName]] } continue
+    set box [$row getBBox]
+    set dx [expr { max([$box xMin] - $x, 0, $x - [$box xMax]) }]
+    set dy [expr { max([$box yMin] - $y, 0, $y - [$box yMax]) }]
+    set distance [expr { $dx + $dy }]
+    if { $best eq "" || $distance < [lindex $best 1] } { set best [list $row $distance] }
+  }
+  return $best
+}
+proc clock_buffer { name x y input } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  return $buffer
+}
+proc output_net { buffer name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
 set dbu [$block getDefUnits]
 set clock_net [[$block findBTerm clk] getNet]
-
-# The pockets open for the buffers
-set pocket_blockages {}
-foreach row [$block getRows] {
-  if { ![string match clock_pocket_* [$row getName]] } continue
-  set row_box [$row getBBox]
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if { [$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] } {
-      lappend pocket_blockages $blockage
-    }
-  }
-}
-if { [llength $pocket_blockages] == 0 } { error "no clock pocket blockages found" }
-foreach blockage $pocket_blockages { odb::dbBlockage_destroy $blockage }
-
+set buffer_width [[[ord::get_db] findMaster $clock_root_buffer] getWidth]
+set tap_width [[[ord::get_db] findMaster $tap_master] getWidth]
 set macro_buffers {}
+set pin_buffers {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } continue
   foreach iterm [$inst getITerms] {
     if { [[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL" } continue
     if { [$iterm getNet] ne $clock_net } { error "[$inst getName] is clocked by [[$iterm getNet] getName], not by the clk port" }
     set key "[$inst getName]/[[$iterm getMTerm] getName]"
-    if { ![dict exists $macro_buffers $key] } {
-      lassign [centre [$iterm getBBox]] x y
-      if { [row_distance $x $y] > 10 * $dbu } { error "no row within 10 um of $key" }
-      set index [dict size $macro_buffers]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] macro_clkbuf_$index]
-      $buffer setLocation [expr { $x - [[$buffer getMaster] getWidth] / 2 }] $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block macro_clknet_$index]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $clock_net
-      [$buffer findITerm Y] connect $net
-      dict set macro_buffers $key $buffer
+    set index [dict size $macro_buffers]
+    lassign [centre [$iterm getBBox]] x y
+    if { [row_distance $x $y] <= 10 * $dbu } {
+      set buffer [clock_buffer macro_clkbuf_$index [expr { $x - $buffer_width / 2 }] $y $clock_net]
+      set net [output_net $buffer macro_clknet_$index]
+    } else {
+      # Pin buffer in the pocket row nearest the pin, on the pin's side after the row's end tap
+      lassign [pocket_row $x $y] row distance
+      if { $row eq "" || $distance > 2 * $dbu } { error "no clock pocket row beside $key" }
+      set row_box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      if { $x < ([$row_box xMin] + [$row_box xMax]) / 2 } {
+        set pin_x [expr { [$row_box xMin] + ($tap_width + $site - 1) / $site * $site }]
+      } else {
+        set pin_x [expr { [$row_box xMax] - ($tap_width + $buffer_width + $site - 1) / $site * $site }]
+      }
+      set buffer [clock_buffer macro_clkbuf_$index [expr { $x - $buffer_width / 2 }] [expr { [[$inst getBBox] yMin] - 3 * $dbu }] $clock_net]
+      set net [output_net $buffer macro_clknet_$index]
+      set pin_buffer [clock_buffer macro_pinbuf_$index $pin_x [$row_box yMin] $net]
+      $pin_buffer setOrient [$row getOrient]
+      $pin_buffer setLocation $pin_x [$row_box yMin]
+      $pin_buffer setPlacementStatus FIRM
+      lappend pin_buffers $pin_buffer
+      set net [output_net $pin_buffer macro_clknet_${index}_pin]
     }
+    dict set macro_buffers $key $buffer
     $iterm disconnect
-    $iterm connect [[[dict get $macro_buffers $key] findITerm Y] getNet]
+    $iterm connect $net
   }
 }
+
+# The pockets stay closed to every other cell
+# Each row with a pin buffer gets its blockages again, between its taps and its pin buffers.
+set pocket_cells {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $tap_master || [string match macro_pinbuf_* [$inst getName]] } {
+    lappend pocket_cells [$inst getBBox]
+  }
+}
+foreach pin_buffer $pin_buffers {
+  set box [$pin_buffer getBBox]
+  foreach blockage [$block getBlockages] {
+    set gap [$blockage getBBox]
+    if { [$gap yMin] == [$box yMin] && [$gap xMin] < [$box xMax] && [$box xMin] < [$gap xMax] } {
+      set low [$gap xMin]
+      set high [$gap xMax]
+      set y_low [$gap yMin]
+      set y_high [$gap yMax]
+      odb::dbBlockage_destroy $blockage
+      set x $low
+      set taken {}
+      foreach cell $pocket_cells {
+        if { [$cell yMin] != $y_low || [$cell xMax] <= $low || [$cell xMin] >= $high } continue
+        lappend taken [list [$cell xMin] [$cell xMax]]
+      }
+      foreach span [concat [lsort -integer -index 0 $taken] [list [list $high $high]]] {
+        lassign $span from to
+        if { $from > $x } { odb::dbBlockage_create $block $x $y_low $from $y_high }
+        set x [expr { max($x, $to) }]
+      }
+      break
+    }
+  }
+}
+set_dont_touch [get_cells [lmap buffer $pin_buffers { $buffer getName }]]
 detailed_placement
-set_cts_config -skip_nets [lmap buffer [dict values $macro_buffers] { [[$buffer findITerm Y] getNet] getName }]
-puts "cts: [dict size $macro_buffers] macro clock buffers"
+set macro_nets {}
+foreach net [$block getNets] {
+  if { [string match macro_clknet_* [$net getName]] } { lappend macro_nets [$net getName] }
+}
+set_cts_config -skip_nets $macro_nets
+puts "cts: [dict size $macro_buffers] macro clock buffers, [llength $pin_buffers] of them with a pin buffer in a clock pocket"
 
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
 

@@ -6,6 +6,12 @@ source flow/common/views.tcl
 set_thread_count $threads
 read_db $build/10_route_eco.odb
 
+# The clock pockets open for fill
+set block [ord::get_db_block]
+set pocket_blockages [$block getBlockages]
+if { [llength $pocket_blockages] == 0 } { error "no clock pocket blockages" }
+foreach blockage $pocket_blockages { odb::dbBlockage_destroy $blockage }
+
 filler_placement $fill_cells
 check_placement
 
@@ -17,7 +23,6 @@ foreach net {VDD VSS} {
 }
 
 # Every row full: the cells must cover exactly the rows' area
-set block [ord::get_db_block]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
