@@ -478,6 +478,17 @@ detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_ro
 remove_route_keep_outs
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 stage_summary eco_routed_repair
+
+# Threshold swaps on the extracted patch
+# The repair above works on the placement estimate, and the extraction read the parity paths into
+# the queue state up to 18 ps lower. A swap to another threshold keeps a cell's footprint and pins,
+# so no wire changes and the extraction stays valid. The timer reads it back, and setup repair may
+# then only swap thresholds, on any cell of a path under the margin, frozen cells too. Each frozen
+# cell swapped counts as resized.
+write_spef $build/reports/eco_routed_repair.spef
+read_spef $build/reports/eco_routed_repair.spef
+repair_timing -setup -setup_margin 20 -sequence vt_swap -match_cell_footprint
+stage_summary eco_threshold_swap
 check_antennas -report_file $build/reports/eco_antenna.txt
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
