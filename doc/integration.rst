@@ -60,11 +60,11 @@ Signal pins are 0.5 um deep on the die edge, on M4 and M6 on the west and
 east edges and on M5 on the north and south edges. The table gives each
 port's span along its edge (y on the west and east edges, x on the north and
 south edges). It is written by ``scripts/pin_table.py`` from the final DEF of
-the ECO'd top in run make-signoff-7. The pin placer follows the top's placement,
-so against the first declaration of release 1.0 (run make-signoff-4) the
-rows up the middle channel moved pins by up to 12.8 um along their edge
-(``in_valid``), and four single-bit pins changed between M4 and M6
-(``clk``, ``crd_valid``, ``out_ready``, ``out_valid``).
+the ECO'd top in run make-signoff-9. The pin placer follows the top's placement,
+so against release 1.1 (run make-signoff-8) the clock pockets of the slices
+and the ring trunk's repeater moved pins by up to 13.0 um along their edge
+(``out_stream``), and three single-bit pins changed from M4 to M6
+(``clk``, ``in_valid``, ``out_ready``).
 
 .. list-table::
    :header-rows: 1
@@ -80,121 +80,121 @@ rows up the middle channel moved pins by up to 12.8 um along their edge
      - 1
      - input
      - west
-     - M4
-     - 192.780
-     - 192.780
+     - M6
+     - 192.976
+     - 192.976
    * - ``crd_ret_stream``
      - 9
      - input
      - west
      - M4, M6
-     - 191.760
-     - 192.012
+     - 190.380
+     - 190.608
    * - ``crd_ret_valid``
      - 1
      - input
      - west
      - M4
-     - 192.060
-     - 192.060
+     - 190.620
+     - 190.620
    * - ``crd_stream``
      - 9
      - output
      - west
      - M4, M6
-     - 174.828
-     - 182.940
+     - 174.972
+     - 182.844
    * - ``crd_valid``
      - 1
      - output
      - west
      - M6
-     - 181.968
-     - 181.968
+     - 182.544
+     - 182.544
    * - ``flt_event``
      - 2
      - input
      - north
      - M5
-     - 416.076
-     - 416.124
+     - 421.404
+     - 421.452
    * - ``flt_stream``
      - 9
      - input
      - north
      - M5
-     - 415.740
-     - 416.220
+     - 421.212
+     - 421.692
    * - ``flt_valid``
      - 1
      - input
      - north
      - M5
-     - 415.692
-     - 415.692
+     - 421.740
+     - 421.740
    * - ``in_data``
      - 512
      - input
      - west
      - M4, M6
-     - 168.976
-     - 216.492
+     - 168.924
+     - 216.444
    * - ``in_desc``
      - 64
      - input
      - west
      - M4, M6
-     - 193.020
+     - 193.548
      - 216.636
    * - ``in_stream``
      - 9
      - input
      - west
      - M4, M6
-     - 189.276
-     - 216.336
+     - 198.492
+     - 216.492
    * - ``in_valid``
      - 1
      - input
      - west
-     - M4
-     - 188.748
-     - 188.748
+     - M6
+     - 200.912
+     - 200.912
    * - ``out_data``
      - 512
      - output
      - east
      - M4, M6
-     - 171.984
-     - 215.248
+     - 171.324
+     - 216.252
    * - ``out_desc``
      - 64
      - output
      - east
      - M4, M6
-     - 173.340
-     - 215.184
+     - 171.276
+     - 216.080
    * - ``out_ready``
      - 1
      - input
      - east
-     - M4
-     - 184.140
-     - 184.140
+     - M6
+     - 181.200
+     - 181.200
    * - ``out_stream``
      - 9
      - output
      - east
      - M4, M6
-     - 179.292
-     - 212.988
+     - 174.156
+     - 199.980
    * - ``out_valid``
      - 1
      - output
      - east
      - M4
-     - 183.612
-     - 183.612
+     - 180.924
+     - 180.924
    * - ``ring_clk``
      - 1
      - input
@@ -235,15 +235,15 @@ rows up the middle channel moved pins by up to 12.8 um along their edge
      - input
      - south
      - M5
-     - 421.884
-     - 421.884
+     - 421.500
+     - 421.500
    * - ``rst_n``
      - 1
      - input
      - west
      - M4
-     - 186.492
-     - 186.492
+     - 186.588
+     - 186.588
    * - ``scan_en``
      - 1
      - input
@@ -270,8 +270,8 @@ rows up the middle channel moved pins by up to 12.8 um along their edge
      - input
      - south
      - M5
-     - 422.652
-     - 422.652
+     - 422.220
+     - 422.220
 
 The eight ``scan_in`` and ``scan_out`` pins are spread along the south edge
 (x = 205.5 to 634.5 um). The ingress and credit pins lie on the west edge
@@ -301,13 +301,13 @@ grid of the 3% limit.
      - Top
      - Run
    * - static IR drop, workload, worst rail
-     - 0.41%
+     - 0.83%
      - 1.35% (the slices drawn as their own current)
-     - make-signoff-7, sign-off ir of the ECO'd design
+     - make-signoff-9, sign-off ir of the ECO'd design
    * - power, workload at TT
-     - 65.6 mW
-     - 546.2 mW, the eight slices included
-     - make-signoff-7, sign-off power of the ECO'd design
+     - 65.7 mW
+     - 546.7 mW, the eight slices included
+     - make-signoff-9, sign-off power of the ECO'd design
 
 Power and drop are estimates, because the kit's macro views are typical only
 and their power is only what Liberty states.
@@ -331,10 +331,11 @@ Clocks and insertion delays
 
 The insertion delay is the clock's latency from the block's pin to the clock
 pins of registers and macros, both levels together, with 5% OCV (the earliest
-pin with the early derate, the latest with the late one). The figures come
-from the flat timing of the routed layouts of run make-signoff-7, in the
-functional mode, reported by ``make flat-timing`` (SS and FF in the run, TT
-by the same target with ``FLAT_CORNERS=TT`` on its build).
+pin with the early derate, the latest with the late one), on the rising edge.
+The figures come from the flat timing of the routed layouts of run
+make-signoff-9, in the functional mode, reported by ``make flat-timing`` (SS
+and FF in the run, TT by the same target with ``FLAT_CORNERS=TT`` on its
+build).
 
 .. list-table::
    :header-rows: 1
@@ -345,37 +346,36 @@ by the same target with ``FLAT_CORNERS=TT`` on its build).
      - ``ring_clk`` earliest (ps)
      - ``ring_clk`` latest (ps)
    * - SS
-     - 620.9
-     - 826.8
-     - 442.2
-     - 733.0
+     - 594.4
+     - 758.3
+     - 559.9
+     - 668.4
    * - TT
-     - 475.5
-     - 632.1
-     - 327.0
-     - 537.1
+     - 449.2
+     - 585.3
+     - 411.1
+     - 489.0
    * - FF
-     - 389.9
-     - 520.7
-     - 261.8
-     - 427.0
+     - 367.2
+     - 487.1
+     - 326.6
+     - 391.5
 
-These are the frozen design's figures. The ECO'd layouts of the same run
-give the same SS and FF figures within 0.1 ps; their TT figures were not
-measured.
+The ECO'd layouts of the same run give the same SS and FF figures; their TT
+figures were not measured.
 
-The earliest ``clk`` pin is a payload macro's clock pin inside a slice and the
-latest an output FIFO register at the east edge. For ``ring_clk`` the earliest
-is a ring input register of the top at the south edge and the latest a ring
-node register inside a slice.
+The earliest ``clk`` pin is a register of the egress chain in the spine and
+the latest an output FIFO register at the east edge. For ``ring_clk`` the
+earliest is a scan lockup latch of the top, and the latest the top's ring
+output register at SS and a ring node register inside a slice at TT and FF.
 
 The port budgets below count from the mean arrival at the block's port
 registers, so the chip's launching and capturing registers must see the
 clock edge that the block's registers see: the chip's tree must reach them
 later by the block's insertion delay. Sign-off's figures for that mean
-arrival at the top are 738.6 ps at SS, 560.2 ps at TT and 458.7 ps at FF for
-``clk``, and 572.5 ps, 421.9 ps and 335.9 ps for ``ring_clk`` (run
-make-signoff-7, the frozen and the ECO'd top alike).
+arrival at the top are 677.6 ps at SS, 518.9 ps at TT and 428.8 ps at FF for
+``clk``, and 618.2 ps, 454.1 ps and 361.5 ps for ``ring_clk`` (run
+make-signoff-9, the frozen and the ECO'd top alike).
 
 Resets
 ======
@@ -463,8 +463,7 @@ Known limits
 ============
 
 Each level gives SIGNOFF PASS, frozen and with the parity ECO, in one
-``make signoff`` on a clean checkout (runs make-signoff-7 and
-make-signoff-8, the second under the current size limits), and these limits
+``make signoff`` on a clean checkout (run make-signoff-9), and these limits
 stand:
 
 * The kit's SRAM and register-file views are typical only. Timing through
@@ -476,8 +475,13 @@ stand:
   merge, with the memories' real layouts, must check these landings against
   the real pins.
 * Sign-off's DRC reads a sample of each layout's windows: 656 of 3,276 at
-  the top and 68 of 340 in a slice (run make-signoff-7). The rest of the die
+  the top and 68 of 340 in a slice (run make-signoff-9). The rest of the die
   was not read by it, and is left to the chip's DRC.
+* Release 1.1 breaks the 60 ps clock path slew limit at the payload macros'
+  clock pins (up to 126.0 ps at SS) and at the top's ring clock trunk
+  (80.6 ps), on the extraction that sign-off's timing reads. The views of
+  the current design meet it, and their pins and timing differ from release
+  1.1's (see Pins and sides).
 * ``STREAMS`` is 48, so 48 of the 64 local stream numbers name a stream. A
   cell of an unknown stream is dropped and sets status bit 1, as the
   interface states.

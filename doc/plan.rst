@@ -729,14 +729,20 @@ Every pin of both clock trees (buffers, clock gates, register and macro
 clock pins) is held to 60 ps of slew at every corner and in both modes. Each
 level's constraints state this once, as ``set_max_transition -clock_path
 60``, and ``make signoff`` reads the slew at every tree pin of the routed
-layouts at SS, TT and FF and fails where one is over. 60 ps is 6% of the
-``clk`` period and the bar that sign-off puts on clock pins at the typical
-corner. We build the trees to meet it at SS, where every cell and wire is
-slowest, so the faster corners follow. Two places need care. A regfile has
-a write and a read clock pin, and each pin gets a clock buffer of its own.
-``ring_clk`` enters at the south edge, about 163 um of wire below the spine,
-so the port drives a buffer in a pocket of rows beside its pin (see the
-floorplan) and that buffer drives the long net on wide wires.
+layouts at SS, TT and FF and fails where one is over. It reads parasitics
+from the same open extractor as sign-off's timing, which gives every wire
+its layer's default resistance per um whatever rule it is drawn on, so a
+wide wire earns no credit. 60 ps is 6% of the ``clk`` period and the bar
+that sign-off puts on clock pins at the typical corner. We build the trees
+to meet it at SS, where every cell and wire is slowest, so the faster
+corners follow. Three places need care. A regfile has a write and a read
+clock pin, and each pin gets a clock buffer of its own. A payload macro's
+clock pin is 42 or 84 um from the rows in front of it, so its sink buffer
+stands at the macro's foot and drives the wire up the channel to a pin
+buffer in the clock pocket at the top of the channel (see the floorplan).
+``ring_clk`` enters at the south edge, about 166 um of wire below the spine,
+so the port drives a buffer in a pocket of rows beside its pin, and a
+repeater in the channel rows halfway up drives the rest of the trunk.
 
 The ring ports' budgets count from the mean ``ring_clk`` arrival over every
 ring register, and nearly all ring registers sit inside the slices. The top
@@ -803,7 +809,8 @@ every slice has its pins on the edge that faces the spine.
        for the ``ring_clk`` port buffer
    * - channel rows
      - 606 rows up the south middle channel, 9.1 um wide, from the pocket
-       to the spine, with taps and fill only
+       to the spine, with taps and fill and the ``ring_clk`` trunk's
+       repeater halfway up
 
 Slice size
 ----------
@@ -861,6 +868,17 @@ of the band beside the queue state and DRR, with the free-list regfiles on
 either side. The area around the next-pointer macro keeps room for the
 parity ECO.
 
+A payload macro's clock pin sits at the top of its pin edge, 84 um (42 um
+for the ``fakeram_256x64``) above the rows in front of the macro. Each pin
+channel therefore ends in a clock pocket of eight rows (2.16 um) at its top,
+under the two clock pins, 0.54 um clear of both macros, with taps, rails and
+one M5 strap pair across it. Each pocket holds the pin buffers of its two
+macros and nothing else until fill, so each 25 fF clock pin is driven over
+about a micron of wire, and the long wire up the channel carries only a pin
+buffer's input. When the pockets were open to every cell, the tree builder
+and hold repair filled them, and their single strap pair dropped 1.09% on
+VSS against the slice's 1%.
+
 All slice pins are on the spine edge on M5. The slice has about 1,224 pins
 (two 583-bit data ports, the credit, fault, commit and grant signals, the
 ring and test pins), which is one pin per 0.16 um, or one per three M5
@@ -886,7 +904,8 @@ buffers under the 320 ps limit at SS. In the south the channel carries the
 ``ring_clk`` trunk. Rows run up the
 south middle channel from the ring clock pocket to the spine, so that the
 top's rows leave no gap in y, which sign-off's placement check cannot read.
-They stay closed to placement until fill and hold only taps and fill cells.
+They stay closed to placement until fill and hold only taps, fill cells and
+the trunk's repeater halfway up.
 
 Slice port budget
 =================
@@ -1112,9 +1131,13 @@ cell has 64 ps, so the trees start at the macro output, the check result
 and the DRR lane's want enter the serve's last gate directly, and the write
 parity is selected by the bank choice after its trees. A mask on the
 flushing or fault flags of every stream would sit on the serve's paths,
-which is why the fault flag is set at the break instead. The ECO'd slice
-keeps 10.4 ps of setup at SS on the queue counts and 360.8 ps on the loop
-(run E2).
+which is why the fault flag is set at the break instead. On the layout
+with clock pockets the parity paths into the queue counts read 4 ps short
+at SS on the extraction after the ECO's own repair, so the ECO then swaps
+thresholds, with the same footprint and no wire change, on the cells of
+every path under 20 ps, frozen cells included (51 of them in the run
+make-signoff-9). The ECO'd slice then keeps 20.0 ps of setup at SS on the
+queue counts and 395.0 ps on the loop in the flow's routed timing.
 
 Verification
 ------------

@@ -572,3 +572,53 @@ standard-cell area without macros and taps.
      - 0 beyond stock
      - 
      - make-signoff-8.rst (SIGNOFF PASS, 31 checks; size, record and levels pass)
+   * - K1, clock slew on the open extractor's parasitics, layouts of f16d633
+     - both levels
+     - own clock slew check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-extraction.rst (FAIL: slice 126.0 ps at a payload macro's clock pin, top 80.6 ps at the ring trunk's first delay buffer, SS)
+   * - K2, open clock pockets and a ring trunk repeater, make signoff on a clean clone of f269e08 (stopped after the slices)
+     - slice, frozen and ECO
+     - whole sign-off of both slices
+     - +38.4 / -2.2 (sign-off)
+     - 
+     - +10.3 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - clock-slew-extraction.rst (FAIL: static drop 1.09% on VSS in a pocket, ECO'd setup -2.2 ps; clock slew 51.0 ps)
+   * - K3, sink buffer at the foot and pin buffer in a closed pocket (working folder, 044de7e)
+     - slice, frozen and ECO
+     - whole sign-off of the slice; slack of the ECO'd slice; own checks
+     - +64.4 / +4.2 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - clock-slew-extraction.rst (slice passes; flat timing with the ECO -4.0 ps at SS fails)
+   * - K4, ECO threshold swaps on the extracted patch (working folder, 1627663)
+     - slice (ECO)
+     - frozen, slack, routing and goals of sign-off; flat timing
+     - +27.2 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 
+     - 
+     - 
+     - clock-slew-extraction.rst (636 changed instances, 51 of them frozen cells swapped; flat +20.0 / +5.7 ps)
+   * - W11, make-signoff-9 (clean clone of 1627663), clock pockets, ring trunk repeater, ECO threshold swaps
+     - both levels, frozen and ECO
+     - whole sign-off of the four configurations and own checks
+     - +64.4 / +27.2 slice, +50.2 top (sign-off)
+     - 0
+     - +8.6 slice, +9.0 top (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-9.rst (SIGNOFF PASS on all four; clock slew on the open extractor 52.9 ps slice, 58.5 ps top at SS; flat +57.0 / +20.0 ps setup, +5.0 / +5.7 ps hold)
