@@ -875,9 +875,9 @@ under the two clock pins, 0.54 um clear of both macros, with taps, rails and
 one M5 strap pair across it. Each pocket holds the pin buffers of its two
 macros and nothing else until fill, so each 25 fF clock pin is driven over
 about a micron of wire, and the long wire up the channel carries only a pin
-buffer's input. When the pockets were open to every cell, the tree builder
-and hold repair filled them, and their single strap pair dropped 1.09% on
-VSS against the slice's 1%.
+buffer's input. Other cells stay out of the pockets because a single strap
+pair feeds each of them, and hold buffers for the macro inputs at the top of
+the channel would otherwise gather there.
 
 All slice pins are on the spine edge on M5. The slice has about 1,224 pins
 (two 583-bit data ports, the credit, fault, commit and grant signals, the
@@ -1132,8 +1132,8 @@ and the DRR lane's want enter the serve's last gate directly, and the write
 parity is selected by the bank choice after its trees. A mask on the
 flushing or fault flags of every stream would sit on the serve's paths,
 which is why the fault flag is set at the break instead. On the layout
-with clock pockets the parity paths into the queue counts read 4 ps short
-at SS on the extraction after the ECO's own repair, so the ECO then swaps
+with clock pockets the parity paths into the queue counts come out 4 ps
+short at SS on the extraction after the ECO's own repair, so the ECO then swaps
 thresholds, with the same footprint and no wire change, on the cells of
 every path under 20 ps, frozen cells included (51 of them in the run
 make-signoff-9). The ECO'd slice then keeps 20.0 ps of setup at SS on the

@@ -2,7 +2,7 @@
 
 # The router's own extraction gives a wire on a non-default rule its drawn width. The open
 # extractor, which sign-off's timing reads, gives it the layer's default resistance per um, so a
-# clock pin at the end of 84 um of wide M5 read 58 ps on the first and 126 ps on the second. The
+# clock pin at the end of 84 um of wide M5 reads 58 ps on the first and 126 ps on the second. The
 # clock slew check therefore reads this extraction.
 source flow/common/kit.tcl
 read_lef $tech_lef

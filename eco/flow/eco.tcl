@@ -480,7 +480,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 stage_summary eco_routed_repair
 
 # Threshold swaps on the extracted patch
-# The repair above works on the placement estimate, and the extraction read the parity paths into
+# The repair above works on the placement estimate, and the extraction reads the parity paths into
 # the queue state up to 18 ps lower. A swap to another threshold keeps a cell's footprint and pins,
 # so no wire changes and the extraction stays valid. The timer reads it back, and setup repair may
 # then only swap thresholds, on any cell of a path under the margin, frozen cells too. Each frozen

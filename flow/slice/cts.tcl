@@ -20,9 +20,9 @@ set block [ord::get_db_block]
 # then balances as a sink together with the delay behind it. A regfile's buffer stands at its pin.
 # A payload macro's clock pin is 42 or 84 um above the rows in front of the macro, so its sink
 # buffer stands at the macro's foot and drives the wire up the channel to a second buffer in the
-# clock pocket beside the pin, which drives the 25 fF pin over a micron of wire. With the macros
-# hung straight on the tree their pins saw slews of 170 to 226 ps, one buffer for both pins of a
-# regfile reached 64 ps at SS, and one buffer at the foot driving the pin up the channel 126 ps.
+# clock pocket beside the pin, which drives the 25 fF pin over a micron of wire. A pin hung straight
+# on the tree would see 170 to 226 ps of slew, one buffer for both pins of a regfile about 64 ps at
+# SS, and one buffer at the foot driving the pin up the channel about 126 ps.
 proc centre { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }

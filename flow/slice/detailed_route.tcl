@@ -33,8 +33,8 @@ puts "detailed route: $violations violations"
 
 # Nets left with a violation are routed again alone, at most twice, with the layer of each
 # violation closed around it, so that the router cannot take the same place again. Over a macro
-# the whole macro is closed on that layer: a V5 cut over a regfile, between the dense straps of
-# its grid, came back a few microns along the same track in every round.
+# the whole macro is closed on that layer, because between the dense straps of a macro grid the
+# router otherwise puts the cut a few microns along the same track.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 proc closed_box { x1 y1 x2 y2 } {

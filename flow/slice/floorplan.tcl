@@ -119,10 +119,10 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # Clock pockets
 # A payload macro's clock pin sits at its top, 42 or 84 um above the rows in front of the macro.
 # Sign-off extracts that much M5 at the layer's default resistance of about 20 ohm/um, whatever
-# rule it is drawn on, and a buffer at the macro's foot reached 126 ps at the 25 fF pin. A short
-# block of rows at the top of each pair channel therefore holds the clock buffers of the pair's two
-# macros right beside their pins. The rows keep clear of both macros and stay closed to placement
-# until the clock tree.
+# rule it is drawn on, so a buffer at the macro's foot would see about 126 ps at the 25 fF pin. A
+# short block of rows at the top of each pair channel therefore holds the pin buffers of the pair's
+# two macros right beside their pins. The rows keep clear of both macros and take no other cell
+# until fill.
 set site_width [$row_site getWidth]
 set row_height [$row_site getHeight]
 set pocket_rows 0

@@ -13,7 +13,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Clock pockets closed to placement
 # The blockages fill the gaps between the taps, since the placement check fails a fixed cell under a
-# blockage. The clock tree opens them for the macro clock buffers.
+# blockage. The clock tree stage cuts them again around its pin buffers, and fill removes them.
 set block [ord::get_db_block]
 set tapped {}
 foreach inst [$block getInsts] {

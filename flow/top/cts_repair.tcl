@@ -39,8 +39,8 @@ proc ring_clock_trail {slice} {
 # The port drives only the short net to a buffer in the ring clock pocket beside its pin. That
 # buffer drives the wire up the middle channel to a repeater halfway to the spine, and the repeater
 # drives the rest. Sign-off extracts the trunk at the layers' default resistance whatever rule it is
-# drawn on, and the whole 166 um from one buffer read 80.6 ps at SS at the first delay buffer. The
-# delay buffers below go in behind the repeater, at the spine end of the trunk.
+# drawn on, so the whole 166 um from one buffer would give about 80 ps at SS at the first delay
+# buffer. The delay buffers below go in behind the repeater, at the spine end of the trunk.
 set block [ord::get_db_block]
 set pocket_y Inf
 set pocket_top 0
