@@ -622,3 +622,23 @@ standard-cell area without macros and taps.
      - 0 beyond stock
      - 
      - make-signoff-9.rst (SIGNOFF PASS on all four; clock slew on the open extractor 52.9 ps slice, 58.5 ps top at SS; flat +57.0 / +20.0 ps setup, +5.0 / +5.7 ps hold)
+   * - L8, release run of voq_slice_eco on W11's build (64a5702)
+     - slice (ECO)
+     - whole sign-off with the release bars
+     - +27.2 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-9.rst (SIGNOFF PASS, 30 checks; record passes)
+   * - L9, release run of voq_top_eco on W11's build (64a5702)
+     - top (ECO)
+     - whole sign-off with the release bars
+     - +50.2 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 
+     - 0 beyond stock
+     - 
+     - make-signoff-9.rst (SIGNOFF PASS, 31 checks; record and levels pass)

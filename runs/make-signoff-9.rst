@@ -147,3 +147,25 @@ windows were not drawn with another ``--seed``. 832,862 markers on ``voq_top`` (
 Sign-off's LVS traces metal and vias to the cells' pins and extracts no device (the kit has no LVS
 deck), and traces the slices at the top to their pins without checking inside them. The final
 DEFs were not compared with make-signoff-8's, since the layouts changed.
+
+After the run
+-------------
+
+On the same build: ``make views`` built every hand-off view of both ECO'd levels in 58 s, with
+status 0. The final DEFs of both levels, frozen and ECO'd, rebuilt in the working folder from commit
+``e11fd04`` (whose flow differs from ``1627663`` only in comments), are byte for byte those of this
+run. The slice's GDS files differ only in the time stamps of their library and structure headers
+(1,028 bytes, all inside BGNLIB and BGNSTR records); the top's GDS files were not compared.
+
+Release runs
+------------
+
+From 23:01, beside the own checks and then a CI trial at the lowest priority, ``signoff run
+--release`` ran on both ECO configurations of ``64a5702`` (``1627663`` with this run's figures in
+runs/signoff.csv) on this build (``-j 4`` for the slice, ``-j 8`` for the top)::
+
+  PASS  record       19 of 19 items passed   (voq_slice_eco)
+  SIGNOFF PASS voq_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS voq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's run ended at about 23:40 and the top's at 00:36. Release 1.2 is declared at ``64a5702``.
